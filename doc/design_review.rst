@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below is a
+failing case that they worked through by reading and arithmetic. The plan
+was then fixed. The last column names the testbench run or flow run that
+covers the fix, and the status column says whether that run has been made on
+the current design and what it showed.
+
+Operation
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - O1
+     - Without priors the error detector gave zero, so at 100 ppm of frequency error the phase drifts 0.92 UI over 9,216 bits and the second half of pass 1 is unusable.
+     - serious
+     - In a pass without priors the target value is the equalizer output sliced to the nearest of the seven target levels.
+     - bench run ``workload`` (0.1% frequency offset, pass 1 bit-exact, model bit errors printed)
+     - open
+   * - O2
+     - A centred 10-tap equalizer gives a loop of 13 or 14 cycles against the bound of 12, because the pre-cursor taps were left out of the count.
+     - serious
+     - The cursor is tap 2 for every ``EQ_TAPS``, so the loop is 11 cycles (specification, Loop latency).
+     - bit-exact match of every bench run with the model, whose loop latency is 11 steps
+     - open
+   * - O3
+     - The register file has ``wmask_in``, ``rclk`` and ``wclk``, which a model without them fails in the pin comparison.
+     - minor
+     - The wrapper ties the mask to write all bits and both clocks are on ``clk``.
+     - sign-off check ``macros``
+     - open
+   * - O4
+     - The cycle figures would not reach the sign-off.
+     - rejected
+     - None, because every ``FIGURE`` line of the workload run is recorded as ``bench_NAME``.
+     - sign-off check ``goals``
+     - open
+   * - O5
+     - Modulo state metrics against saturating arithmetic: the compare is exact only while the compared sums differ by less than 128.
+     - minor
+     - Branch metrics are clamped to 0 to 31, the wrap is the one stated exception, and the LLR unit works relative to state 0.
+     - model assertion on every step of every case, bench run ``fullscale``
+     - open
+   * - O6
+     - The platform's fakeram models OR each write into the old contents, so a second codeword reads the OR of both.
+     - minor
+     - The project's own overwriting models are used in every simulation of its own.
+     - bench run ``workload`` loading case ``second`` after the first codeword
+     - open
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L1
+     - A PASS accepted just before ``rst_n`` ran after the reset or ran twice, and after ``presetn`` alone a PASS was accepted during a pass.
+     - serious
+     - Each reset is synchronized into both domains, both halves of the crossing are cleared while either is asserted, commands are rejected while the core is busy or in reset, and ``rst_n`` lasts at least 3 ``pclk`` cycles.
+     - bench run ``resets`` (a command in each cycle of its crossing, an access in the first cycle after each reset)
+     - open
+   * - L2
+     - With no APB traffic during ``presetn`` the gated registers left reset unknown, and ``rst_n`` during an ``ext_ready`` stall left the pass state behind.
+     - serious
+     - Every clock gate opens while its own domain's reset is asserted.
+     - four-state Icarus simulation, bench run ``resets`` (reset during a stall)
+     - open
+   * - L3
+     - Holding ``rst_n`` for 4 cycles lost about 8 beats of a sector on the pass-through bus.
+     - serious
+     - The pass-through stages have no reset.
+     - every bench run checks the bus beat for beat, ``resets`` through each reset
+     - open
+   * - L4
+     - A codeword length that is not a multiple of three windows left its last prior row unwritten, and a load of 2,328 beats lost its last 8 beats.
+     - serious
+     - Each packer writes its partial last row at the programmed count.
+     - bench run ``short`` (1, 2 and 143 windows, a load that is not a whole number of rows)
+     - open
+   * - L5
+     - A row register that waited for ``advance`` loaded X after a stall.
+     - minor
+     - Every SRAM read is captured in the cycle after it is issued.
+     - bench run ``stalls``, gate-level simulation
+     - open
+   * - L6
+     - The one ASAP7 flop with asynchronous reset has no scan input.
+     - minor
+     - The synchronizers are chains of scan flops and ``test_mode`` holds the synchronized resets released.
+     - scan shift simulation, sign-off check ``crossings``
+     - open
+   * - L7
+     - A ready flop accepted a beat at the reset edge.
+     - minor
+     - Each ready falls one cycle before the logic behind it enters reset.
+     - bench run ``resets`` with valid held high through the reset
+     - open
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - B1
+     - About 4,300 flops of window, reorder and metric storage need about 3,100 um2, 65% of the detector's planned 4,900 um2 before the tree, scan and repair.
+     - serious
+     - The west column is 12 um wide, both macro groups move west, and the detector region is about 7,000 um2.
+     - floorplan check (placed density of each region), global route without overflow
+     - open
+   * - B2
+     - Hold buffers were planned inside the macro halo, where rows are cut.
+     - minor
+     - Hold buffers sit in the channels, which count them.
+     - hold at the fast corner after the clock tree
+     - open
+   * - B3
+     - The register file's write mask (as O3).
+     - minor
+     - As O3.
+     - as O3
+     - open
+   * - B4
+     - The pass-through band takes about a quarter of the channels' M6 tracks.
+     - minor
+     - The SRAM wiring in the band's height stays on M2 to M5.
+     - global-route congestion map of the band
+     - open
+   * - B5
+     - ``EQ_TAPS`` chosen to come nearest the cell estimate.
+     - rejected
+     - None. The requirements set the length from the trial synthesis within 4 to 10.
+     - synthesized cell counts per ``EQ_TAPS`` in the run records
+     - open
+   * - B6
+     - No allowance between passes in the throughput figure.
+     - minor
+     - The pass count runs from the accepted PASS with priors written ahead, and about 1,100 cycles remain for handshakes and turnaround.
+     - bench run ``workload`` (``codeword_cycles``)
+     - open

@@ -1,0 +1,312 @@
+Chegutu-ITD specification
+=========================
+
+Chegutu-ITD is the iterative timing-recovery detector of a two-reader (TDMR)
+hard-disk read channel. It buffers the raw 6-bit samples of both readers for
+one LDPC codeword of up to 9,216 channel bits and then runs detection passes
+with the LDPC decoder beside it. Each pass interpolates the stored samples
+under a timing loop, equalizes the two readers to the partial-response target
+1 + 2D + 2D^2 + D^3, and runs a sliding-window max-log forward-backward
+detector whose extrinsic LLRs stream back to the decoder. A 257-bit write-data
+bus passes through the block on its way to the write formatter.
+
+The block is one flat ASAP7 hard macro named ``itd`` with a core clock of
+850 MHz and an APB clock of 100 MHz. What is seen at the ports and registers
+is given in the interface description (Chegutu-ITD interface). This document
+gives the arithmetic, the pipeline, the floorplan, the clocks and the budgets.
+
+The bit-exact reference model (``model/itd_model.py``) implements every
+formula below, and the testbench compares the RTL against the cases that the
+model writes.
+
+Notation
+--------
+
+All values are two's-complement integers. ``rhu(x, n)`` is rounding half up
+after a right shift by ``n`` bits, ``floor((x + 2^(n-1)) / 2^n)``, and
+``rhu(x, 0) = x``. ``sat_w(x)`` saturates ``x`` to the signed ``w``-bit range
+``[-2^(w-1), 2^(w-1) - 1]``. ``clamp(x, lo, hi)`` limits ``x`` to
+``[lo, hi]``. A bit ``b`` maps to the symbol ``a = 1 - 2b``, so bit 0 is
+``+1``. Every LLR is positive for bit 0.
+
+Number formats
+--------------
+
+=====================  =======  ===========================================
+Quantity               Bits     Format
+=====================  =======  ===========================================
+raw sample ``x``       6        signed, one ADC step per LSB
+interpolated ``y``     8        signed, half an ADC step per LSB
+equalizer coefficient  8        signed, 1/64 per LSB
+equalizer output ``z`` 8        signed, 8 LSB per target level unit
+prior ``L``            5        signed, 0.5 nat per LSB
+soft symbol            5        signed, 8 per unit (table below)
+target value ``d``     7        signed, same scale as ``z``
+timing error ``e``     16       signed
+frequency ``f``        16       signed, 2^-16 sample per bit
+phase                  15.16    unsigned, sample index and fraction
+branch metric          5        unsigned, 0 to 31
+state metric           8        unsigned, modulo 256
+a-posteriori LLR       10       signed, branch-metric units
+extrinsic LLR ``E``    6        signed, prior units
+=====================  =======  ===========================================
+
+Loading
+-------
+
+A LOAD of ``B`` beats (1 to 2,560) takes ``B`` sample beats. Beat ``m``
+carries samples ``4m`` to ``4m + 3`` of reader A in bits 23:0 and of reader B
+in bits 47:24, oldest in the low bits. Sample ``s`` of a reader is stored in
+row ``floor(s / 40)`` of that reader's sample macro, in bits
+``6(s mod 40) + 5`` down to ``6(s mod 40)``. Bits 255:240 of a row are
+written as zero. A row is assembled in flops and written whole after its tenth
+beat, and the last row is written when the ``B``-th beat arrives, whether it
+is full or not.
+
+The loaded length ``S = 4B`` is kept until the next LOAD or a core reset,
+which sets it to zero. In a pass, a sample ``x[s]`` with ``s < 0`` or
+``s >= S`` reads as zero, whatever the macro holds.
+
+Pass front end
+--------------
+
+A pass of ``N`` windows (1 to 144) detects ``K = 64N`` bits. The front end
+computes one interpolated sample per reader at each step ``n = 0 .. K + 1``,
+and the equalizer output of bit ``k`` at step ``k + 2``.
+
+Phase
+~~~~~
+
+The phase at step ``n`` is ``theta_n = P_n + mu_n / 65536`` with integer
+pointer ``P_n`` (15 bits) and fraction ``mu_n`` (16 bits). At the start of a
+pass ``P_0`` and ``mu_0`` are PHASE_INIT's integer and fraction fields and
+``f_0`` is FREQ_INIT. For ``n >= 0``::
+
+    e_in   = e_(n-10)            (zero when n - 10 < 1)
+    p_n    = rhu(16 * e_in, KP)
+    i_n    = rhu(e_in, KI)
+    step_n = clamp(65536 + f_n + p_n, 0, 131072)
+    theta_(n+1) = theta_n + step_n / 65536
+    f_(n+1) = sat_16(f_n + i_n)
+
+``KP`` and ``KI`` are the LOOP_GAIN fields (0 to 15). The integer advance of
+the pointer, ``P_(n+1) - P_n``, is 0, 1 or 2. FREQ_LAST reports ``f`` after
+the last step of the pass.
+
+Interpolator
+~~~~~~~~~~~~
+
+With ``phi_n = floor(mu_n / 2048)`` (0 to 31)::
+
+    y_n = sat_8(rhu(c[phi][0] x[P-1] + c[phi][1] x[P] + c[phi][2] x[P+1] + c[phi][3] x[P+2], 5))
+
+for each reader, with ``P = P_n``. The table ``c`` holds cubic Lagrange
+weights at ``mu = phi / 32``, each rounded half up from 64 times its value,
+with ``c[phi][1]`` then corrected so that each row sums to 64.
+
+=====  ====  ====  ====  ====    =====  ====  ====  ====  ====
+phi    c0    c1    c2    c3      phi    c0    c1    c2    c3
+=====  ====  ====  ====  ====    =====  ====  ====  ====  ====
+0      0     64    0     0       16     -4    36    36    -4
+1      -1    63    2     0       17     -4    34    38    -4
+2      -1    62    4     -1      18     -4    32    40    -4
+3      -2    61    6     -1      19     -4    29    43    -4
+4      -2    59    8     -1      20     -3    26    45    -4
+5      -3    58    11    -2      21     -3    24    47    -4
+6      -3    56    13    -2      22     -3    22    49    -4
+7      -3    54    15    -2      23     -3    20    51    -4
+8      -3    51    18    -2      24     -2    16    53    -3
+9      -4    51    20    -3      25     -2    15    54    -3
+10     -4    49    22    -3      26     -2    13    56    -3
+11     -4    47    24    -3      27     -2    11    58    -3
+12     -4    44    27    -3      28     -1    8     59    -2
+13     -4    43    29    -4      29     -1    7     60    -2
+14     -4    41    31    -4      30     -1    4     62    -1
+15     -4    38    34    -4      31     0     2     63    -1
+=====  ====  ====  ====  ====    =====  ====  ====  ====  ====
+
+Equalizer
+~~~~~~~~~
+
+The equalizer has ``T = EQ_TAPS`` taps per reader (4 to 10) with coefficients
+``gA[j]`` and ``gB[j]`` from the EQ_A and EQ_B registers. The cursor is tap 2,
+so taps 0 and 1 are pre-cursor taps for every ``T``::
+
+    z_k = sat_8(rhu(sum over j = 0 .. T-1 of (gA[j] yA_(k+2-j) + gB[j] yB_(k+2-j)), 6))
+
+with ``y_n = 0`` for ``n < 0``.
+
+Timing error detector
+~~~~~~~~~~~~~~~~~~~~~
+
+In a pass without priors the target value of bit ``k`` is ``z_k`` sliced to
+the nearest of the seven target levels, with ties rounded up::
+
+    d_k = clamp(16 * floor((z_k + 8) / 16), -48, 48)
+
+In a pass with priors each prior gives a soft symbol ``s_k = T[L_k]`` from the
+table below, which is 8 tanh(L/4) rounded half up, and::
+
+    d_k = s_k + 2 s_(k-1) + 2 s_(k-2) + s_(k-3)
+
+with ``s_n = 0`` for ``n < 0``.
+
+=====  ==========================================================
+L      -16 .. -7  -6  -5  -4  -3  -2  -1  0  1  2  3  4  5  6  7 .. 15
+T[L]   -8         -7  -7  -6  -5  -4  -2  0  2  4  5  6  7  7  8
+=====  ==========================================================
+
+The Mueller-Muller error of bit ``k`` is::
+
+    e_k = z_(k-1) d_k - z_k d_(k-1)
+
+with ``z_(-1) = d_(-1) = 0``. Its sign makes a positive error mean that the
+sampling instant is early, so that ``p_n`` and ``i_n`` push the phase later.
+
+Loop latency
+~~~~~~~~~~~~
+
+``z_k`` needs ``y_(k+2)``, which is interpolated at the phase of step
+``k + 2``, and ``e_k`` first moves the phase of step ``k + 11``. In cycles,
+with the pipeline advancing one step a cycle: one cycle of sample fetch, two
+of interpolation, two steps waiting for the pre-cursor samples, three of
+equalization and three of error detection, loop filter and phase update,
+11 in all against the bound of 12. The pre-cursor wait is ``p = 2`` for every
+``EQ_TAPS`` because taps beyond the sixth are post-cursor taps.
+
+Detector
+--------
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+The trellis state before bit ``k`` is ``s = 4 b_(k-1) + 2 b_(k-2) + b_(k-3)``.
+Input bit ``b = b_k`` leads to ``s' = 4 b + floor(s / 2)``. The branch's
+noiseless value is ``r = a_k + 2 a_(k-1) + 2 a_(k-2) + a_(k-3)`` and::
+
+    c     = min(31, floor((z_k - 8 r)^2 / 32))
+    pen   = max(L_k, 0) if b = 1, else max(-L_k, 0)
+    gamma = min(31, c + pen)
+
+``L_k`` is zero in a pass without priors. Every branch metric lies in 0 to 31,
+which is the clamp that keeps the modulo compare exact (below).
+
+Recursions
+~~~~~~~~~~
+
+State metrics are costs, so the smaller one wins. They are 8-bit and wrap
+modulo 256, which is the one intended exception to saturating arithmetic. The
+compare of two metrics ``u`` and ``v`` takes ``u`` when ``(u - v) mod 256`` is
+128 or more, and ``v`` otherwise. Each recursion step is::
+
+    alpha_k(s')   = minmod over x in {0, 1} of (alpha_(k-1)(s_x) + gamma_k(s_x, b)) mod 256,
+                    with s_x = 2 (s' mod 4) + x and b = floor(s' / 4)
+    beta_(k-1)(s) = minmod over b in {0, 1} of (beta_k(s'(s, b)) + gamma_k(s, b)) mod 256
+
+Metrics never decrease along a path and every state is reachable from every
+other in three steps, so the spread of the metrics of one step is at most
+3 x 31 = 93, and two compared sums differ by at most 93 + 31 = 124, less
+than 128. The model asserts this bound on every step of every case.
+
+Window schedule
+~~~~~~~~~~~~~~~
+
+Windows are 64 bits. Window ``j`` holds bits ``64j`` to ``64j + 63`` and
+arrives in slot ``j``. Three recursions of the same add-compare-select unit
+(``itd_acs``) run one step a cycle:
+
+==========================  ======  ============================================
+Recursion                   Slot    Start and direction
+==========================  ======  ============================================
+acquisition of window j     j + 1   all metrics 0 after bit 64j + 63, backward
+forward of window j         j + 2   alpha after bit 64j - 1 (all 0 for j = 0), forward, writes bank j mod 2
+backward of window j        j + 3   acquisition result of window j + 1 (all 0 for the last window), backward
+==========================  ======  ============================================
+
+The forward recursion writes ``alpha_(k-1)`` (the metrics before bit ``k``)
+to row ``64 (j mod 2) + (k mod 64)`` of ``u_sm_mem``, and the backward
+recursion reads them in reverse.
+
+LLRs
+~~~~
+
+At bit ``k`` the backward recursion holds ``beta_k``, and with
+``alpha_(k-1)`` from the metric memory the LLR unit forms, for each of the 16
+branches, ``M = ar(s) + gamma_k(s, b) + br(s')`` where
+``ar(s) = sat_8((alpha_(k-1)(s) - alpha_(k-1)(0)) mod 256)`` and likewise
+``br`` against ``beta_k(0)``. Both differences are exact because the spread is
+under 128. Then::
+
+    LLR_k = (min of M over branches with b = 1) - (min of M over branches with b = 0)
+    E_k   = sat_6(rhu(3 (LLR_k - L_k), 2))
+
+The factor 3/4 is the usual damping of max-log extrinsics ahead of the
+decoder.
+
+Output order
+~~~~~~~~~~~~
+
+The backward recursion produces a window's LLRs from bit 63 down to bit 0. A
+double-buffered 64-entry reorder buffer returns them to bit order, and each
+extrinsic beat ``m`` carries ``E_(2m)`` in bits 5:0 and ``E_(2m+1)`` in bits
+11:6. A pass sends ``32N`` beats.
+
+Pipeline and cycle counts
+-------------------------
+
+A pass moves the whole pipeline one step per cycle under one ``advance``
+enable. ``advance`` falls only when the extrinsic output FIFO is nearly full
+or when the prior row that the front end needs next has not been written yet
+in this pass. With the decoder ready and the priors written ahead, a pass
+never stalls after its first prior row.
+
+A pass of ``N`` windows takes ``64N`` steps to bring in its windows, three
+slots of detector latency (192 cycles), half a slot to send the last window
+(32 cycles) and the pipeline fill of the front end and the detector. For
+``N = 144`` this is about 9,470 cycles against the budget of 9,600. A load of
+``B`` beats takes ``B`` cycles plus the row write and the handshake, so a
+codeword of 9,216 bits with 1% frequency margin (2,330 beats) loads in about
+2,340 cycles against the budget of 2,800. Four instances at one load and two
+passes a codeword carry ``4 x 9,216 x 850 MHz / (load + 2 x pass)`` of channel
+bits, about 1.47 Gb/s against the target of 1.4 Gb/s. The workload run of the
+testbench measures these figures.
+
+Clocks and resets
+-----------------
+
+=========  ================================================  ==============
+Name       Use                                               Frequency
+=========  ================================================  ==============
+``clk``    core clock: every datapath register and SRAM      850 MHz
+``pclk``   APB clock: register file and interrupt            100 MHz, asynchronous
+=========  ================================================  ==============
+
+Each reset is synchronized into both domains by a chain of three scan flops,
+and the raw reset reaches nothing else. Registers use the synchronized reset
+of their own domain synchronously, or no reset where the datapath does not
+need one, because no ASAP7 scan flop has an asynchronous reset. ``test_mode``
+holds every synchronized reset released. Every clock gate opens while its own
+domain's reset is asserted, so that the synchronous resets reach the
+registers behind it. What each reset does at the ports is given in the
+interface description.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 3 ``pclk`` cycles (30 ns). The
+``pclk`` synchronizer of the other domain's reset then samples it low on at
+least two ``pclk`` edges, whatever the phase of the assertion, and the
+``clk`` side sees it for more than 20 cycles, which covers its three-stage
+synchronizer, the two-cycle ready lead and the longest pipeline that the
+reset must clear. The command crossing is cleared in both domains while
+either synchronized reset is asserted.
+
+Scan
+~~~~
+
+Every flop is on one of eight scan chains (``scan_in[7:0]``,
+``scan_out[7:0]``). Chain 0 holds the ``pclk`` flops and chains 1 to 7 the
+``clk`` flops, about 1,000 flops each. No chain ends on a synchronizer's first
+stage. Clock gates are ICG cells behind the wrapper ``itd_cgate``, with the
+test enable on ``scan_en``. In shift mode both clocks run at 100 MHz with
+``test_mode`` and ``scan_en`` high.

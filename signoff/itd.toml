@@ -1,0 +1,33 @@
+include = "signoff/itd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/itd/results/asap7/itd/base/1_2_yosys.v"
+odb = "build/itd/results/asap7/itd/base/6_final.odb"
+gds = "build/itd/results/asap7/itd/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/itd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/itd_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and functional mode holds scan_en and test_mode low"
