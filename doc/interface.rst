@@ -105,7 +105,7 @@ Offset    Name          Access  Reset        Fields
 0x01C     CW_WINDOWS    RW      144          [7:0] windows N of the next PASS, 1 to 144
 0x020     PHASE_INIT    RW      0            [15:0] fraction mu_0, [23:16] pointer P_0
 0x024     FREQ_INIT     RW      0            [15:0] f_0, signed
-0x028     LOOP_GAIN     RW      0x00000904   [3:0] KP, [11:8] KI
+0x028     LOOP_GAIN     RW      0x00000B04   [3:0] KP, [11:8] KI
 0x02C     FREQ_LAST     RO      0            [15:0] f after the last step of the last pass, signed
 0x030     PASS_CYCLES   RO      0            [15:0] clk cycles of the last pass
 0x100+4j  EQ_A[j]       RW      0            [7:0] reader A tap j, signed, j < EQ_TAPS

@@ -158,7 +158,7 @@ T[L]   -8         -7  -7  -6  -5  -4  -2  0  2  4  5  6  7  7  8
 
 The Mueller-Muller error of bit ``k`` is::
 
-    e_k = z_(k-1) d_k - z_k d_(k-1)
+    e_k = z_k d_(k-1) - z_(k-1) d_k
 
 with ``z_(-1) = d_(-1) = 0``. Its sign makes a positive error mean that the
 sampling instant is early, so that ``p_n`` and ``i_n`` push the phase later.
@@ -232,10 +232,11 @@ LLRs
 
 At bit ``k`` the backward recursion holds ``beta_k``, and with
 ``alpha_(k-1)`` from the metric memory the LLR unit forms, for each of the 16
-branches, ``M = ar(s) + gamma_k(s, b) + br(s')`` where
-``ar(s) = sat_8((alpha_(k-1)(s) - alpha_(k-1)(0)) mod 256)`` and likewise
-``br`` against ``beta_k(0)``. Both differences are exact because the spread is
-under 128. Then::
+branches, ``M = ar(s) + gamma_k(s, b) + br(s')`` where ``ar(s)`` is
+``(alpha_(k-1)(s) - alpha_(k-1)(0)) mod 256`` read as a signed 8-bit number
+(values 128 to 255 stand for -128 to -1), and likewise ``br`` against
+``beta_k(0)``. Both differences are exact because the spread is under 128.
+Then::
 
     LLR_k = (min of M over branches with b = 1) - (min of M over branches with b = 0)
     E_k   = sat_6(rhu(3 (LLR_k - L_k), 2))
