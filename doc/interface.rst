@@ -55,8 +55,10 @@ Streams
 
 The three streams use valid/ready handshakes. A beat is transferred on a
 rising edge of ``clk`` at which both valid and ready are high. Valid must not
-depend on ready. Each input takes its beat into a two-entry skid buffer, so
-``smp_ready`` and ``pri_ready`` are registered.
+depend on ready. Each input takes its beat into one register stage, and
+``smp_ready`` and ``pri_ready`` are registered. One entry is enough because
+neither packer ever stalls: the sample macros are only written during a
+LOAD, and the prior writer has priority over the prior reader.
 
 ========  ==================================================================
 Stream    Beat layout
@@ -165,7 +167,8 @@ buffers, FIFOs and the extrinsic stream are emptied, and the loaded length is
 set to zero, so a pass before the next LOAD reads only zero samples.
 ``smp_ready`` and ``pri_ready`` fall one cycle before the core enters reset
 and rise only after it has left it, so no beat is taken at the reset edge.
-``ext_valid`` is low from the first cycle of the core reset. While the reset
+The core enters reset at the first rising edge of ``clk`` at which its
+synchronized reset is asserted, and ``ext_valid`` is low from that edge. While the reset
 is seen in ``pclk``, STATUS.CORE_RESET is set and commands are rejected. A
 command in flight or running when ``rst_n`` arrives completes with
 STATUS.RESULT 2 and sets IRQ_STATUS.ABORTED. The registers keep their

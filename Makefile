@@ -1,0 +1,38 @@
+PYTHON ?= python3
+EQ_TAPS ?= 6
+SIGNOFF_CONFIG = signoff/itd.toml
+
+.PHONY: all cases test-model bench mutants coverage xcheck early ci signoff clean-signoff
+
+all: bench
+
+# reference model and its cases
+cases:
+	$(PYTHON) model/gen_cases.py --taps $(EQ_TAPS)
+
+test-model:
+	$(PYTHON) -m pytest -q tests
+
+# function
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
+
+xcheck:
+	bash scripts/sim_xcheck.sh
+
+include flow/flow.mk
+
+# constraints on the placed database
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(ITD_PLACED_ODB) --out build/signoff/early
+
+ci: test-model xcheck mutants flow-ci early check-floorplan
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)

@@ -1,0 +1,100 @@
+ITD_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ITD_ROOT := $(abspath $(ITD_FLOW)/..)
+
+export DESIGN_NAME     = itd
+export DESIGN_NICKNAME = itd
+export PLATFORM        = asap7
+
+# design
+ITD_RTL ?= $(sort $(wildcard $(ITD_ROOT)/rtl/*.v))
+export VERILOG_FILES = $(ITD_RTL)
+export SDC_FILE      = $(ITD_FLOW)/sdc/itd_func.sdc
+
+# the flow times scan_en and test_mode as free inputs, so that shift paths get hold repair
+export ITD_SCAN_FREE = 1
+export ITD_SDC       = $(SDC_FILE)
+
+# macros
+ITD_MACROS = fakeram7_256x256 fakeram_256x128 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach m,$(ITD_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(ITD_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export ASAP7_USE_VT            = RVT LVT SLVT
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 0
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# DFFHQx4 has no scan twin. ICG cells stay usable because the RTL instantiates them
+# in itd_cgate. The platform assigns this list with '=', so it is overridden here.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
+export DONT_USE_CELLS
+
+# outline
+# The core is sized once, from the synthesized cell area and the macro area at a
+# start utilization of 54%. The die is a 2:1 rectangle with a 1.08 um ring around the
+# core. ITD_CELL_AREA_UM2 is replaced by the synthesized figure at RTL freeze.
+ITD_CELL_AREA_UM2  ?= 6000
+ITD_MACRO_AREA_UM2  = 8675.9
+ITD_START_UTIL      = 0.54
+ITD_RING_UM         = 1.08
+ITD_CORE_HEIGHT := $(shell awk 'BEGIN { a = ($(ITD_CELL_AREA_UM2) + $(ITD_MACRO_AREA_UM2)) / $(ITD_START_UTIL); m = $(ITD_RING_UM); \
+                     h = (-2 * m + sqrt(4 * m * m + 8 * a)) / 4; printf "%.2f", 0.27 * int(h / 0.27 + 0.999) }')
+ITD_DIE_HEIGHT  := $(shell awk 'BEGIN { printf "%.2f", $(ITD_CORE_HEIGHT) + 2 * $(ITD_RING_UM) }')
+ITD_DIE_WIDTH   := $(shell awk 'BEGIN { printf "%.2f", 2 * $(ITD_DIE_HEIGHT) }')
+export DIE_AREA  = 0 0 $(ITD_DIE_WIDTH) $(ITD_DIE_HEIGHT)
+export CORE_AREA = $(ITD_RING_UM) $(ITD_RING_UM) \
+                   $(shell awk 'BEGIN { printf "%.2f %.2f", $(ITD_DIE_WIDTH) - $(ITD_RING_UM), $(ITD_DIE_HEIGHT) - $(ITD_RING_UM) }')
+export ITD_CELL_AREA_UM2 ITD_START_UTIL
+
+# floorplan
+export MACRO_PLACEMENT_TCL = $(ITD_FLOW)/scripts/macro_place.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export IO_CONSTRAINTS      = $(ITD_FLOW)/scripts/pins.tcl
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+export PLACE_PINS_ARGS     = -min_distance 1 -min_distance_in_tracks
+export TAPCELL_TCL         = $(ITD_FLOW)/scripts/tapcell.tcl
+export PDN_TCL             = $(ITD_FLOW)/scripts/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(ITD_FLOW)/scripts/scan_replace.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# placement
+export PLACE_DENSITY                 = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ITD_FLOW)/scripts/scan_stitch.tcl
+
+# cells added by repair and buffering join the supplies
+export POST_GLOBAL_PLACE_TCL  = $(ITD_FLOW)/scripts/global_connect.tcl
+export POST_RESIZE_TCL        = $(ITD_FLOW)/scripts/global_connect.tcl
+export POST_DETAIL_PLACE_TCL  = $(ITD_FLOW)/scripts/global_connect.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(ITD_FLOW)/scripts/global_connect.tcl
+
+# clock tree
+export PRE_CTS_TCL            = $(ITD_FLOW)/scripts/cts_pre.tcl
+export POST_CTS_TCL           = $(ITD_FLOW)/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export ITD_MACRO_CLOCK_ADVANCE_PS = 60
+
+# repair
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT    = 100
+
+# reports
+export PRE_FINAL_REPORT_TCL = $(ITD_FLOW)/scripts/final_pre.tcl
+export SKIP_REPORT_METRICS ?= 1
+export NUM_CORES ?= 8

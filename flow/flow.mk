@@ -1,0 +1,49 @@
+# ORFS flow of the itd block, included by the top Makefile and run from the root
+
+FLOW_HOME ?= /opt/orfs/flow
+ITD_WORK ?= build/itd
+ITD_RESULTS = $(ITD_WORK)/results/asap7/itd/base
+ITD_LOGS = $(ITD_WORK)/logs/asap7/itd/base
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ITD_WORK)
+
+# an ORFS session in the flow's environment; the script must print its pass message
+define orfs_run
+	$(ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) ITD_DB=$(3) $(5)
+	grep -q "$(4)" $(ITD_LOGS)/$(2).log
+endef
+
+.PHONY: synth floorplan global-place place cts route finish
+synth:
+	$(ORFS) synth
+floorplan:
+	$(ORFS) floorplan
+global-place:
+	$(ORFS) 3_3_place_gp
+place:
+	$(ORFS) place
+cts:
+	$(ORFS) cts
+route:
+	$(ORFS) route
+finish:
+	$(ORFS) finish
+
+# checks
+.PHONY: flow-ci ci-check check-floorplan place-report layout-image
+flow-ci: global-place
+	$(call orfs_run,flow/scripts/ci_check.tcl,ci_check,$(ITD_RESULTS)/3_3_place_gp.odb,FLW-0941,ITD_LEGAL=0)
+	$(call orfs_run,scripts/check_floorplan.tcl,check_floorplan,$(ITD_RESULTS)/3_3_place_gp.odb,FLW-0951,ITD_LEGAL=0)
+
+ci-check:
+	$(call orfs_run,flow/scripts/ci_check.tcl,ci_check,$(ITD_RESULTS)/3_place.odb,FLW-0941)
+
+check-floorplan:
+	$(call orfs_run,scripts/check_floorplan.tcl,check_floorplan,$(ITD_RESULTS)/3_place.odb,FLW-0951)
+
+place-report: place
+	$(call orfs_run,flow/scripts/report_place.tcl,report_place,$(ITD_RESULTS)/3_place.odb,FLW-0961)
+
+layout-image:
+	$(call orfs_run,flow/scripts/layout_image.tcl,layout_image,$(ITD_RESULTS)/3_place.odb,FLW-0971,QT_QPA_PLATFORM=offscreen ITD_IMAGE=$(ITD_WORK)/itd_placed.png)

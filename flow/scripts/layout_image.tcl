@@ -1,0 +1,7 @@
+# picture of the placed block: cells, macros and pins, without the power grid
+read_db $::env(ITD_DB)
+save_image -resolution 0.2 \
+  -display_option {{Nets/Power} false} \
+  -display_option {{Nets/Ground} false} \
+  $::env(ITD_IMAGE)
+utl::info FLW 971 "layout picture in $::env(ITD_IMAGE)"
