@@ -1,5 +1,5 @@
 PYTHON ?= python3
-EQ_TAPS ?= 6
+EQ_TAPS ?= 7
 SIGNOFF_CONFIG = signoff/itd.toml
 
 .PHONY: all cases test-model bench mutants coverage xcheck early ci signoff clean-signoff

@@ -163,3 +163,31 @@ Budgets
      - The pass count runs from the accepted PASS with priors written ahead, and about 1,100 cycles remain for handshakes and turnaround.
      - bench run ``workload`` (``codeword_cycles``)
      - open
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found two more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - At equalizer noise of sigma 0.86 on levels spaced by 2, the seven-level slicer of the first pass is wrong about a quarter of the time, always towards the received value, so the Mueller-Muller error keeps only a few percent of its noise-free gain and a residual frequency error of 50 ppm walks the phase by about half a bit over a codeword.
+     - serious
+     - Not built yet. The reset value of KI was raised from 9 to 11, which only narrows the case. Tentative decisions from a short-delay trellis search that keeps the loop within 12 cycles are the planned fix.
+     - model measurement (gain kept, lock over 24 seeds), bench run ``workload`` at working noise
+     - open
+   * - R2
+     - Nothing tied prior beats to a pass, so priors sent while the PASS command was crossing were either lost (the pass then waits forever for row 0) or counted for the next codeword.
+     - serious
+     - ``pri_ready`` rises only in the cycle after the core accepts a PASS with priors, the written-row count is cleared at that acceptance, and exactly ``8N`` beats are taken.
+     - every bench run fails a prior beat taken outside a pass with priors, unit bench of the prior buffer
+     - open

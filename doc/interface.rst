@@ -120,7 +120,9 @@ write to a read-only register is ignored without an error. A read of CMD
 returns 0.
 
 STATUS.BUSY is set when a command is accepted and clears when its result
-arrives. STATUS.CORE_BUSY and STATUS.CORE_RESET are the core's busy and
+arrives. PASS_CYCLES counts the ``clk`` cycles from the cycle in which the
+core accepts a PASS to the cycle of its last extrinsic beat, both included,
+and stops at 0xFFFF. STATUS.CORE_BUSY and STATUS.CORE_RESET are the core's busy and
 in-reset levels as synchronized into ``pclk``. STATUS.RESULT is 0 after
 ``presetn``, 1 when the last command completed and 2 when it was aborted.
 ``apb_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, one
@@ -174,6 +176,9 @@ command in flight or running when ``rst_n`` arrives completes with
 STATUS.RESULT 2 and sets IRQ_STATUS.ABORTED. The registers keep their
 values.
 
+STATUS.CORE_RESET stays set for up to 3 ``pclk`` cycles after ``rst_n``
+rises, while the release crosses into ``pclk``.
+
 ``presetn`` alone resets every ``pclk`` register to its reset value and
 clears both halves of the command crossing. A command that has not yet been
 accepted by the core is dropped. A LOAD or pass that the core has already
@@ -198,5 +203,7 @@ ext_ready low in any cycle of a window                 the beat is held, advance
 sample beat and the last beat of a LOAD                beats past LOAD_BEATS are not taken
 rst_n during a crossing of a command                   the command is dropped and reported as aborted
 presetn during a crossing of a command                 the command is dropped and not reported
-first access after either reset                        served normally
+first access after either reset                        served normally, but a command is rejected while STATUS.CORE_RESET is still set
+command written in the last pclk cycle of presetn      kept, because the pclk logic leaves reset one cycle before the last synchronizer stage
+W1C of an IRQ_STATUS bit in the cycle its event occurs  the bit stays set
 =====================================================  ===========================================

@@ -283,12 +283,17 @@ Name       Use                                               Frequency
 =========  ================================================  ==============
 
 Each reset is synchronized into both domains by a chain of three scan flops,
-and the raw reset reaches nothing else. Registers use the synchronized reset
+and the raw reset reaches nothing else. The ``clk`` logic takes its reset
+from the third stage and the ready outputs from the second, so the readies
+fall one cycle ahead of the reset. The ``pclk`` register file and its half of
+the command crossing take ``presetn`` from the second stage, so that a write
+in the first ``pclk`` cycle after the reset is served. Registers use the synchronized reset
 of their own domain synchronously, or no reset where the datapath does not
 need one, because no ASAP7 scan flop has an asynchronous reset. ``test_mode``
 holds every synchronized reset released. Every clock gate opens while its own
 domain's reset is asserted, so that the synchronous resets reach the
-registers behind it. What each reset does at the ports is given in the
+registers behind it. The two pass-through gates are the exception, because
+no register behind them has a reset. What each reset does at the ports is given in the
 interface description.
 
 Minimum reset length

@@ -1,5 +1,5 @@
 module itd_apb_regs #(
-  parameter EQ_TAPS = 6
+  parameter EQ_TAPS = 7
 ) (
   input  wire                 pclk,
   input  wire                 apb_rst,
@@ -187,7 +187,7 @@ module itd_apb_regs #(
     .write(write & sel_loop_gain & apb_pstrb[0]), .wdata(apb_pwdata[3:0]), .q(reg_kp)
   );
 
-  itd_apb_byte #(.WIDTH(4), .RESET_VALUE(9)) u_ki (
+  itd_apb_byte #(.WIDTH(4), .RESET_VALUE(11)) u_ki (
     .pclk(pclk), .reset(apb_rst), .scan_en(scan_en),
     .write(write & sel_loop_gain & apb_pstrb[1]), .wdata(apb_pwdata[11:8]), .q(reg_ki)
   );

@@ -1,5 +1,5 @@
 module itd_frontend #(
-  parameter EQ_TAPS = 6
+  parameter EQ_TAPS = 7
 ) (
   input  wire                 clk,
   input  wire                 core_rst,

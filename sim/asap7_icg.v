@@ -7,11 +7,15 @@ module ICGx2_ASAP7_75t_R (
 
   reg enable_latched;
 
+  /* verilator lint_off LATCH */
+
   // transparent while CLK is low
   always @(CLK or ENA or SE) begin
     if (!CLK)
       enable_latched = ENA | SE;
   end
+
+  /* verilator lint_on LATCH */
 
   assign GCLK = CLK & enable_latched;
 

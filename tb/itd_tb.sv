@@ -395,6 +395,17 @@ module itd_tb;
   longint access_cycle;
   realtime access_time;
 
+  // apb response as the bus samples it at the edge
+  logic [31:0] apb_prdata_seen;
+  logic apb_pready_seen;
+  logic apb_pslverr_seen;
+
+  always @(posedge pclk) begin
+    apb_prdata_seen <= apb_prdata;
+    apb_pready_seen <= apb_pready;
+    apb_pslverr_seen <= apb_pslverr;
+  end
+
   always @(posedge pclk) begin
     irq_enable_age++;
     if (checks_on) begin
@@ -445,7 +456,7 @@ module itd_tb;
       ID: return 32'h4954_4401;
       HWCFG: return {16'h0, 8'd144, 4'h0, 4'(taps)};
       CW_WINDOWS: return 32'd144;
-      LOOP_GAIN: return 32'h0000_0904;
+      LOOP_GAIN: return 32'h0000_0B04;
       default: return 32'h0;
     endcase
   endfunction
@@ -1479,7 +1490,10 @@ module itd_tb;
         forever #(PCLK_HALF) pclk = ~pclk;
       end
       forever begin
+        // drives land 0.1 ns after an edge, because a bench write at the edge itself
+        // can reach the RTL before its own registers sample in Verilator
         wait (bus_pending);
+        #(0.1);
         apb_psel <= 1;
         apb_penable <= 0;
         apb_pwrite <= bus_write;
@@ -1488,13 +1502,17 @@ module itd_tb;
         apb_pstrb <= bus_write ? bus_strobe : 4'h0;
         apb_pprot <= 3'(random(8));
         @(posedge pclk);
+        #(0.1);
         apb_penable <= 1;
         @(posedge pclk);
-        for (int waits = 0; apb_pready !== 1'b1 && waits < 8; waits++)
+        #(0.1);
+        for (int waits = 0; apb_pready_seen !== 1'b1 && waits < 8; waits++) begin
           @(posedge pclk);
-        bus_read_data = apb_prdata;
-        bus_error = apb_pslverr === 1'b1;
-        if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1)
+          #(0.1);
+        end
+        bus_read_data = apb_prdata_seen;
+        bus_error = apb_pslverr_seen === 1'b1;
+        if (apb_pslverr_seen !== 1'b0 && apb_pslverr_seen !== 1'b1)
           fail($sformatf("apb_pslverr unknown at %03h", bus_address));
         access_cycle = clk_count;
         access_time = $realtime;
