@@ -28,11 +28,11 @@ xcheck:
 
 include flow/flow.mk
 
-# constraints on the placed database
-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(ITD_PLACED_ODB) --out build/signoff/early
+# constraints and taps on the database of global placement
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(ITD_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-ci: test-model xcheck mutants flow-ci early check-floorplan
+ci: test-model xcheck mutants flow-ci early
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG)

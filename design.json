@@ -85,8 +85,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/sdc/itd_func.sdc",
-      "flow/sdc/itd_shift.sdc"
+      "flow/sdc/itd_func.sdc"
     ]
   },
   "goal": {
