@@ -2,7 +2,7 @@ PYTHON ?= python3
 EQ_TAPS ?= 7
 SIGNOFF_CONFIG = signoff/itd.toml
 
-.PHONY: all cases test-model bench mutants coverage xcheck early ci signoff clean-signoff
+.PHONY: all cases test-model bench mutants coverage xcheck early ci signoff vt-mix
 
 all: bench
 
@@ -36,3 +36,9 @@ ci: test-model xcheck mutants flow-ci early
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
+
+# own checks on a database (ITD_CHECK_DB, default the placed one)
+ITD_CHECK_DB ?= $(ITD_RESULTS)/3_place.odb
+
+vt-mix:
+	ITD_DB=$(ITD_CHECK_DB) openroad -exit -no_splash scripts/vt_mix.tcl

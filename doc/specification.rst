@@ -316,3 +316,94 @@ Every flop is on one of eight scan chains (``scan_in[7:0]``,
 stage. Clock gates are ICG cells behind the wrapper ``itd_cgate``, with the
 test enable on ``scan_en``. In shift mode both clocks run at 100 MHz with
 ``test_mode`` and ``scan_en`` high.
+
+Floorplan
+---------
+
+The block is a 2:1 rectangle, long side east-west, with its core sized so
+that the synthesized cell area plus the macro area fills 54% of it. The
+macros take 8,676 um2 (two 33.25 x 84.0 um sample macros, two
+16.72 x 84.0 um prior macros and one 8.36 x 33.6 um register file). With
+the first estimate of 6,000 um2 of cells the core is 27,178 um2, which with a
+1.08 um ring gives a die of 236.52 x 118.26 um and a core of
+234.36 x 116.10 um. The macros are 84 um tall in a core 116 um tall, so
+they cannot be stacked, and each pair is placed flush with the edge whose
+interface feeds it. The outline is fixed at RTL freeze from the synthesized
+area of that netlist.
+
+=====================  ======================================  ===================================================
+Region                 Position (um, x from west, y from south)  Contents
+=====================  ======================================  ===================================================
+west column            x 0 to 12                               APB register file, synchronizers, first pass-through stage
+sample macros          flush north, ``u_smp_mem_a`` at x 12 (MY), ``u_smp_mem_b`` at x 75 (R0)   pins face the sample channel
+sample channel         x 45 to 75                              sample loader, row buffers, fetch, interpolators
+front-end strip        x 12 to 118, y 0 to 32                  equalizer, timing loop
+prior macros           flush south, ``u_pri_mem_0`` at x 120 (MY), ``u_pri_mem_1`` at x 157 (R0)  pins face the prior channel
+prior channel          x 137 to 157                            prior packer and reader
+detector               x 175 to 225, and x 118 to 175 above the prior macros   window buffers, recursions, ``u_sm_mem``, LLR, reorder buffer
+east column            x 225 to 232                            second pass-through stage
+=====================  ======================================  ===================================================
+
+The macros sit on the manufacturing grid in R0 or MY only, because their
+pins are on M4 at one edge, with a 2 um halo in which the rows are cut. Pins
+are placed by edge: clocks, resets, APB, scan and the pass-through input on
+the west edge, the pass-through output on the east edge, the sample stream on
+the north edge and the prior and extrinsic streams on the south edge. The
+257 pass-through pins sit in a band of about 19 um at mid-height on both
+edges. Signals route on M2 to M7, and M8 and M9 carry only the power mesh
+with the block's power pins on M9. The detector region holds about 7,000 um2
+of rows, which keeps its placed density under 50%.
+
+Timing budgets
+--------------
+
+The core clock period is 1,176 ps with 35 ps of setup and 8 ps of hold
+uncertainty, and every cell and net carries a 5% derate early and late (10%
+on the macros, which have only a typical timing view). Port delays count from
+the mean clock arrival at the registers.
+
+======================  ===============  ============================================
+Path                    External delay   Budget inside the block
+======================  ===============  ============================================
+register to register    none             1,176 - 35 = 1,141 ps, less the derate
+``smp_*`` port          530 ps           1,176 - 530 - 35 = 611 ps
+``pri_*``, ``ext_*``    470 ps           1,176 - 470 - 35 = 671 ps
+``wdb_*`` port          640 ps           1,176 - 640 - 35 = 501 ps
+APB port                5,000 ps         10,000 - 5,000 - 35 = 4,965 ps
+crossings clk to pclk   none             bounded at 1,176 ps, no hold check
+======================  ===============  ============================================
+
+The two single-cycle loops, the add-compare-select step and the phase
+accumulator, are built to close in RVT at the slow corner with at least 15%
+of the period to spare after placement.
+
+Port drivers and loads
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every data input is driven by a BUFx2 in RVT, which stands for the output
+register of the neighbouring block and gives slow edges, so that the budgets
+are not flattered. The clock inputs are driven by a BUFx4, a leaf of the
+SoC's clock tree. Every output drives 4 fF (the input of the adjacent block
+plus about 20 um of wire), and the pass-through outputs drive 10 fF because
+their far end needs a repeater about 50 um from the pin. The maximum
+transition is 200 ps everywhere.
+
+Equalizer length
+----------------
+
+``EQ_TAPS`` is set from the first synthesis to the value whose placed cell
+count comes nearest the estimate of 47,000 cells. The flow's synthesis gave
+the counts below, and the first placement, at 6 taps, gave 46,198 placed
+standard cells for 45,559 synthesized ones, a ratio of 1.014.
+
+=======  ==================  ==========================
+Taps     Synthesized cells   Placed cells
+=======  ==================  ==========================
+5        44,521              about 45,150 (by the ratio)
+6        45,559              46,198 (placed)
+7        46,807              47,427 (placed)
+8        47,925              about 48,600 (by the ratio)
+=======  ==================  ==========================
+
+``EQ_TAPS`` is 7. The synthesized counts include the five macros, and the
+placed counts leave out taps, end caps and the macros.

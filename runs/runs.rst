@@ -1,0 +1,51 @@
+Runs
+====
+
+One row for each flow run that decided something. WNS and TNS are setup at
+the slow corner in ``func``, hold is the worst hold slack at the fast corner,
+overflow is the global router's total, and area is the standard-cell area
+without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - 2026-12-24-taps
+     - ab84758
+     - synthesis at EQ_TAPS 5, 6, 7, 8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 44,521 to 47,925 (synthesized)
+     - 
+   * - 2026-12-24-place
+     - 6668c18
+     - detailed placement
+     - +108.8 (ideal clocks)
+     - 0
+     - -9.0 (ideal, before repair)
+     - 
+     - 
+     - 47,427
+     - 7,066
+   * - 2026-12-24-cts
+     - 6668c18
+     - clock tree, global route
+     - see record
+     - see record
+     - -98.3 after repair
+     - 0
+     - 
+     - 57,305 with the tree and hold buffers
+     - 

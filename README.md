@@ -1,0 +1,71 @@
+# Chegutu-ITD
+
+Chegutu-ITD is the iterative timing-recovery detector of a two-reader (TDMR)
+hard-disk read channel. It buffers both readers' 6-bit samples for one LDPC
+codeword of 9,216 bits and runs detection passes with the decoder beside it:
+a 4-tap, 32-phase interpolator under a second-order timing loop, a 2-D
+equalizer to the target 1 + 2D + 2D^2 + D^3, and a sliding-window max-log
+forward-backward detector over an 8-state trellis that streams extrinsic
+LLRs back to the decoder. It is one flat ASAP7 hard macro at 850 MHz with
+five SRAM macros. The design is specified in `doc/specification.rst`, its
+ports and registers in `doc/interface.rst`.
+
+![placed layout](doc/images/itd_placed.png)
+
+The picture is the placed database of run 2026-12-24-place (commit of the
+"EQ_TAPS 7" change), before the clock tree.
+
+## Status
+
+The block is **not signed off**. The design is written at full size, the
+bench runs on the RTL, and the flow has reached detailed placement (and a
+first clock tree). Routing, the hand-off views and a whole sign-off run are
+still open.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at SS (func, placed, ideal clocks) | WNS >= -0.06 ns after placement | +0.109 ns, TNS 0 | 2026-12-24-place |
+| Setup at SS after the clock tree | >= 0 | -0.159 ns (SRAM write data) | 2026-12-24-cts |
+| Hold at FF | >= 0 | not measured after repair | |
+| Placed standard cells | about 47,000 | 47,427 (EQ_TAPS 7) | 2026-12-24-place |
+| Load cycles | <= 2,800 | 2,390 | bench `workload` |
+| Pass cycles | <= 9,600 | 9,474 | bench `workload` |
+| Four instances at two passes | >= 1,400 Mb/s | 1,468 Mb/s | bench `workload` |
+| Timing-loop latency | <= 12 cycles | 11 (bit-exact with the model) | bench, all runs |
+| Vt mix (SLVT <= 28%, RVT >= 35%) | both | not measured | |
+| Static IR drop | <= 2% per rail | not measured | |
+| DRC, LVS | clean | not run | |
+| Sign-off (`signoff run signoff/itd.toml`) | SIGNOFF PASS | not run whole | |
+
+Figures come from the runs named in `runs/`, each on the commit that its
+record gives.
+
+## Closed and open
+
+Closed: specification, reference model and generated cases, RTL of every
+unit, macro models, the floorplan, pins, power grid, scan swap and stitching,
+constraints for `func` and `shift`, placement, and `signoff run --early` on
+the placed database (lock, taps, constraints, exceptions and SDC pass).
+
+Open: the clock tree's setup misses into the sample macros, routing, GDS and
+the hand-off views, the whole sign-off run, coverage, the Vt mix, IR drop,
+and the open rows of `signoff/pending` and `doc/design_review.rst`.
+
+## Tools
+
+The project needs the machine's `signoff` command (the sign-off), 
+OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5, Icarus Verilog,
+KLayout, Python 3 with NumPy, and pytest (installed by `.ci/run`).
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | the CI: model tests, four-state check, bench and mutants, flow to global placement with its checks, `signoff run --early` |
+| `make cases` | writes the test cases from the reference model |
+| `make bench` | `signoff run --only lock,design,bench` |
+| `make place` | synthesis, floorplan and placement (ORFS, results in `build/itd`) |
+| `make place-report check-floorplan layout-image` | placed timing by unit, the floorplan and scan targets, the picture |
+| `make signoff` | the whole sign-off |
+
+The test command of CI is `make ci`, called by `.ci/run`.
