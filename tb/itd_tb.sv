@@ -84,9 +84,6 @@ module itd_tb;
   longint clk_count;
 
   logic [31:0] rng_main;
-  logic [31:0] rng_smp;
-  logic [31:0] rng_pri;
-  logic [31:0] rng_ext;
   logic [31:0] rng_wdb;
 
   function automatic logic [31:0] xorshift(input logic [31:0] x);
@@ -203,9 +200,15 @@ module itd_tb;
   int ext_burst_max;
   bit smp_hold;
   bit ext_hold;
-  int smp_burst;
-  int pri_burst;
-  int ext_burst;
+
+  // Stall state lives in arrays that stall() updates in place. Verilator 5.046 with split
+  // functions can make a scalar that is passed as an inout argument a local of the generated
+  // function, which restarts it from zero at every edge and stalls its stream for good.
+  localparam int SMP = 0;
+  localparam int PRI = 1;
+  localparam int EXT = 2;
+  logic [31:0] stream_rng [0:2];
+  int stream_burst [0:2];
   int smp_epoch;
   int smp_epoch_seen;
   int pri_epoch;
@@ -226,15 +229,17 @@ module itd_tb;
   bit ext_hold_pending;
   logic [11:0] ext_hold_data;
 
-  function automatic bit stall(inout int burst, input int gap_pct, input int burst_permille,
-                               input int burst_max, inout logic [31:0] state);
-    state = xorshift(state);
-    if (burst > 0) begin
-      burst--;
+  function automatic bit stall(input int stream, input int gap_pct, input int burst_permille,
+                               input int burst_max);
+    logic [31:0] state;
+    state = xorshift(stream_rng[stream]);
+    stream_rng[stream] = state;
+    if (stream_burst[stream] > 0) begin
+      stream_burst[stream]--;
       return 1;
     end
     if (burst_max > 0 && state[31:22] < burst_permille) begin
-      burst = int'(state[21:8]) % burst_max;
+      stream_burst[stream] = int'(state[21:8]) % burst_max;
       return 1;
     end
     return int'(state[15:0] % 100) < gap_pct;
@@ -285,11 +290,11 @@ module itd_tb;
       smp_epoch_seen = smp_epoch;
       smp_valid <= 0;
     end else if (!smp_valid || smp_take) begin
-      if (smp_hold || stall(smp_burst, smp_gap_pct, smp_burst_permille, smp_burst_max, rng_smp)) begin
+      if (smp_hold || stall(SMP, smp_gap_pct, smp_burst_permille, smp_burst_max)) begin
         smp_valid <= 0;
       end else begin
         smp_valid <= 1;
-        smp_data <= smp_taken < 2560 ? case_samples[smp_taken] : {rng_smp, rng_smp[15:0]};
+        smp_data <= smp_taken < 2560 ? case_samples[smp_taken] : {stream_rng[SMP], stream_rng[SMP][15:0]};
       end
     end
 
@@ -312,11 +317,11 @@ module itd_tb;
       pri_epoch_seen = pri_epoch;
       pri_valid <= 0;
     end else if (!pri_valid || pri_take) begin
-      if (stall(pri_burst, pri_gap_pct, pri_burst_permille, pri_burst_max, rng_pri)) begin
+      if (stall(PRI, pri_gap_pct, pri_burst_permille, pri_burst_max)) begin
         pri_valid <= 0;
       end else begin
         pri_valid <= 1;
-        pri_data <= pri_taken < 1152 ? case_priors[pri_taken] : {rng_pri[7:0], rng_pri};
+        pri_data <= pri_taken < 1152 ? case_priors[pri_taken] : {stream_rng[PRI][7:0], stream_rng[PRI]};
       end
     end
 
@@ -346,7 +351,7 @@ module itd_tb;
       fail("ext_valid high while the core is in reset");
     if (checks_on && ext_valid !== 1'b0 && ext_valid !== 1'b1)
       fail("ext_valid unknown");
-    ext_ready <= !(ext_hold || stall(ext_burst, ext_gap_pct, ext_burst_permille, ext_burst_max, rng_ext));
+    ext_ready <= !(ext_hold || stall(EXT, ext_gap_pct, ext_burst_permille, ext_burst_max));
   end
 
   // pass-through bus, modelled as its two stages
@@ -1432,9 +1437,8 @@ module itd_tb;
     clk_count = 0;
     smp_hold = 0;
     ext_hold = 0;
-    smp_burst = 0;
-    pri_burst = 0;
-    ext_burst = 0;
+    for (int i = 0; i < 3; i++)
+      stream_burst[i] = 0;
     smp_epoch = 0;
     smp_epoch_seen = 0;
     pri_epoch = 0;
@@ -1477,16 +1481,23 @@ module itd_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     rng_main = 32'h9E37_79B9 ^ 32'(seed * 7919);
     rng_main = xorshift(xorshift(rng_main));
-    rng_smp = random(32'hFFFFFFFF) | 1;
-    rng_pri = random(32'hFFFFFFFF) | 1;
-    rng_ext = random(32'hFFFFFFFF) | 1;
+    for (int i = 0; i < 3; i++)
+      stream_rng[i] = random(32'hFFFFFFFF) | 1;
     rng_wdb = random(32'hFFFFFFFF) | 1;
     pclk_offset = 0.1 + 0.001 * real'(random(9800));
 
+    // The delays are read through local copies, because Verilator 5.046 stops with an internal
+    // error under --trace when a forked delay reads a module variable.
     fork
-      forever #(period_ns / 2.0) clk = ~clk;
       begin
-        #(pclk_offset);
+        realtime half;
+        half = period_ns / 2.0;
+        forever #(half) clk = ~clk;
+      end
+      begin
+        realtime start;
+        start = pclk_offset;
+        #(start);
         forever #(PCLK_HALF) pclk = ~pclk;
       end
       forever begin
