@@ -6,7 +6,9 @@ and were given only the requirements and the plan. Each finding below is a
 failing case that they worked through by reading and arithmetic. The plan
 was then fixed. The last column names the testbench run or flow run that
 covers the fix, and the status column says whether that run has been made on
-the current design and what it showed.
+the current design and what it showed. "Passed on the RTL" refers to the
+bench runs of the sign-off's bench check on commit 345c806 or later, all
+eight of which pass.
 
 Operation
 ---------
@@ -26,13 +28,13 @@ Operation
      - serious
      - In a pass without priors the target value is the equalizer output sliced to the nearest of the seven target levels.
      - bench run ``workload`` (0.1% frequency offset, pass 1 bit-exact, model bit errors printed)
-     - open
+     - passed on the RTL; the model gives 2,634 pass-1 bit errors of 9,216 at working noise (see R1)
    * - O2
      - A centred 10-tap equalizer gives a loop of 13 or 14 cycles against the bound of 12, because the pre-cursor taps were left out of the count.
      - serious
      - The cursor is tap 2 for every ``EQ_TAPS``, so the loop is 11 cycles (specification, Loop latency).
      - bit-exact match of every bench run with the model, whose loop latency is 11 steps
-     - open
+     - passed on the RTL, every run bit-exact
    * - O3
      - The register file has ``wmask_in``, ``rclk`` and ``wclk``, which a model without them fails in the pin comparison.
      - minor
@@ -44,19 +46,19 @@ Operation
      - rejected
      - None, because every ``FIGURE`` line of the workload run is recorded as ``bench_NAME``.
      - sign-off check ``goals``
-     - open
+     - confirmed, the bench figures reach the sign-off as bench_load_cycles and bench_pass_cycles
    * - O5
      - Modulo state metrics against saturating arithmetic: the compare is exact only while the compared sums differ by less than 128.
      - minor
      - Branch metrics are clamped to 0 to 31, the wrap is the one stated exception, and the LLR unit works relative to state 0.
      - model assertion on every step of every case, bench run ``fullscale``
-     - open
+     - passed, largest compared difference 114 over all cases, fullscale run passes
    * - O6
      - The platform's fakeram models OR each write into the old contents, so a second codeword reads the OR of both.
      - minor
      - The project's own overwriting models are used in every simulation of its own.
      - bench run ``workload`` loading case ``second`` after the first codeword
-     - open
+     - passed on the RTL
 
 Limits, errors and mode changes
 -------------------------------
@@ -76,31 +78,31 @@ Limits, errors and mode changes
      - serious
      - Each reset is synchronized into both domains, both halves of the crossing are cleared while either is asserted, commands are rejected while the core is busy or in reset, and ``rst_n`` lasts at least 3 ``pclk`` cycles.
      - bench run ``resets`` (a command in each cycle of its crossing, an access in the first cycle after each reset)
-     - open
+     - passed on the RTL
    * - L2
      - With no APB traffic during ``presetn`` the gated registers left reset unknown, and ``rst_n`` during an ``ext_ready`` stall left the pass state behind.
      - serious
      - Every clock gate opens while its own domain's reset is asserted.
      - four-state Icarus simulation, bench run ``resets`` (reset during a stall)
-     - open
+     - passed on the RTL (four-state check and reset run)
    * - L3
      - Holding ``rst_n`` for 4 cycles lost about 8 beats of a sector on the pass-through bus.
      - serious
      - The pass-through stages have no reset.
      - every bench run checks the bus beat for beat, ``resets`` through each reset
-     - open
+     - passed on the RTL
    * - L4
      - A codeword length that is not a multiple of three windows left its last prior row unwritten, and a load of 2,328 beats lost its last 8 beats.
      - serious
      - Each packer writes its partial last row at the programmed count.
      - bench run ``short`` (1, 2 and 143 windows, a load that is not a whole number of rows)
-     - open
+     - passed on the RTL
    * - L5
      - A row register that waited for ``advance`` loaded X after a stall.
      - minor
      - Every SRAM read is captured in the cycle after it is issued.
      - bench run ``stalls``, gate-level simulation
-     - open
+     - passed on the RTL, gate-level simulation not run
    * - L6
      - The one ASAP7 flop with asynchronous reset has no scan input.
      - minor
@@ -112,7 +114,7 @@ Limits, errors and mode changes
      - minor
      - Each ready falls one cycle before the logic behind it enters reset.
      - bench run ``resets`` with valid held high through the reset
-     - open
+     - passed on the RTL
 
 Budgets
 -------
@@ -132,13 +134,13 @@ Budgets
      - serious
      - The west column is 12 um wide, both macro groups move west, and the detector region is about 7,000 um2.
      - floorplan check (placed density of each region), global route without overflow
-     - open
+     - passed, detector region 44.8% placed, global route without overflow
    * - B2
      - Hold buffers were planned inside the macro halo, where rows are cut.
      - minor
      - Hold buffers sit in the channels, which count them.
      - hold at the fast corner after the clock tree
-     - open
+     - open, hold at FF stopped at -98 ps on the sample macros after the first tree
    * - B3
      - The register file's write mask (as O3).
      - minor
@@ -150,19 +152,19 @@ Budgets
      - minor
      - The SRAM wiring in the band's height stays on M2 to M5.
      - global-route congestion map of the band
-     - open
+     - open, global route has no overflow (M6 23% used), the band map not read yet
    * - B5
      - ``EQ_TAPS`` chosen to come nearest the cell estimate.
      - rejected
      - None. The requirements set the length from the trial synthesis within 4 to 10.
      - synthesized cell counts per ``EQ_TAPS`` in the run records
-     - open
+     - recorded, EQ_TAPS 7
    * - B6
      - No allowance between passes in the throughput figure.
      - minor
      - The pass count runs from the accepted PASS with priors written ahead, and about 1,100 cycles remain for handshakes and turnaround.
      - bench run ``workload`` (``codeword_cycles``)
-     - open
+     - passed, 21,498 cycles a codeword against 22,380
 
 Second review
 -------------
@@ -190,4 +192,4 @@ A second reading of the plan against the requirements found two more cases.
      - serious
      - ``pri_ready`` rises only in the cycle after the core accepts a PASS with priors, the written-row count is cleared at that acceptance, and exactly ``8N`` beats are taken.
      - every bench run fails a prior beat taken outside a pass with priors, unit bench of the prior buffer
-     - open
+     - passed on the RTL
