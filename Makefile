@@ -2,7 +2,7 @@ PYTHON ?= python3
 EQ_TAPS ?= 7
 SIGNOFF_CONFIG = signoff/itd.toml
 
-.PHONY: all cases test-model bench mutants coverage xcheck early ci signoff vt-mix
+.PHONY: all cases test-model bench mutants coverage xcheck early ci signoff vt-mix unit
 
 all: bench
 
@@ -18,7 +18,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/mutants
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
@@ -42,3 +42,9 @@ ITD_CHECK_DB ?= $(ITD_RESULTS)/3_place.odb
 
 vt-mix:
 	ITD_DB=$(ITD_CHECK_DB) openroad -exit -no_splash scripts/vt_mix.tcl
+
+# unit benches of the three sub-tops against the reference model
+unit:
+	$(PYTHON) tb/unit/frontend/run_tests.py --quick --threads 4
+	$(PYTHON) tb/unit/detector/run_tests.py --threads 4
+	$(MAKE) -C tb/unit/control verilator

@@ -170,7 +170,11 @@ set to zero, so a pass before the next LOAD reads only zero samples.
 ``smp_ready`` and ``pri_ready`` fall one cycle before the core enters reset
 and rise only after it has left it, so no beat is taken at the reset edge.
 The core enters reset at the first rising edge of ``clk`` at which its
-synchronized reset is asserted, and ``ext_valid`` is low from that edge. While the reset
+synchronized reset is asserted, and ``ext_valid`` is low from that edge.
+Counting the first rising edge of ``clk`` at which ``rst_n`` is sampled low as
+edge 1, the readies fall at edge 3 and the core enters reset at edge 4. On
+release the core runs from the fourth edge at which ``rst_n`` is high, and
+the readies rise no earlier than that edge. While the reset
 is seen in ``pclk``, STATUS.CORE_RESET is set and commands are rejected. A
 command in flight or running when ``rst_n`` arrives completes with
 STATUS.RESULT 2 and sets IRQ_STATUS.ABORTED. The registers keep their

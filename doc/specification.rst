@@ -303,7 +303,7 @@ Each reset must be held low for at least 3 ``pclk`` cycles (30 ns). The
 ``pclk`` synchronizer of the other domain's reset then samples it low on at
 least two ``pclk`` edges, whatever the phase of the assertion, and the
 ``clk`` side sees it for more than 20 cycles, which covers its three-stage
-synchronizer, the two-cycle ready lead and the longest pipeline that the
+synchronizer, the one-cycle ready lead and the longest pipeline that the
 reset must clear. The command crossing is cleared in both domains while
 either synchronized reset is asserted.
 

@@ -285,7 +285,7 @@ module control_tb;
     shadow[word_of(ID)] = 32'h49544401;
     shadow[word_of(HWCFG)] = {16'd0, 8'd144, 4'd0, 4'(EQ_TAPS)};
     shadow[word_of(CW_WINDOWS)] = 144;
-    shadow[word_of(LOOP_GAIN)] = 32'h904;
+    shadow[word_of(LOOP_GAIN)] = 32'hB04;
   endtask
 
   function automatic logic [31:0] strobe_mask(input logic [3:0] strobe);
@@ -920,6 +920,8 @@ module control_tb;
       test_reset_order();
     $display("control_tb %s: %0d checks, %0d errors", test_name, checks, errors);
     $display("%0d passed, %0d failed", checks - errors, errors);
+    if (errors != 0)
+      $fatal(1, "unit bench failed");
     $finish;
   end
 
@@ -927,7 +929,7 @@ module control_tb;
     #20ms;
     $display("ERROR watchdog");
     $display("0 passed, 1 failed");
-    $finish;
+    $fatal(1, "unit bench watchdog");
   end
 
 endmodule

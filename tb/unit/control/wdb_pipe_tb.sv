@@ -84,6 +84,8 @@ module wdb_pipe_tb;
     repeat (2000) @(posedge clk);
     $display("wdb_pipe_tb: %0d beats, %0d checks, %0d errors", beats, checks, errors);
     $display("%0d passed, %0d failed", checks - errors, errors);
+    if (errors != 0)
+      $fatal(1, "unit bench failed");
     $finish;
   end
 
