@@ -122,7 +122,9 @@ returns 0.
 STATUS.BUSY is set when a command is accepted and clears when its result
 arrives. PASS_CYCLES counts the ``clk`` cycles from the cycle in which the
 core accepts a PASS to the cycle of its last extrinsic beat, both included,
-and stops at 0xFFFF. STATUS.CORE_BUSY and STATUS.CORE_RESET are the core's busy and
+and stops at 0xFFFF. FREQ_LAST and PASS_CYCLES change only when a pass
+completes and its result is reported, so a LOAD, an aborted pass, or a pass
+whose result ``presetn`` suppressed leaves them unchanged. STATUS.CORE_BUSY and STATUS.CORE_RESET are the core's busy and
 in-reset levels as synchronized into ``pclk``. STATUS.RESULT is 0 after
 ``presetn``, 1 when the last command completed and 2 when it was aborted.
 ``apb_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, one

@@ -55,6 +55,8 @@ CASES = [
          phase_error=0.1, passes=1, priors="none"),
     Case("noloop", seed=108, windows=4, beats=70, offset=-0.0003, phase_init=1.6,
          kp=15, ki=15, priors="none"),
+    Case("fullload", seed=109, windows=144, beats=2560, offset=0.12, phase_init=2.0,
+         phase_error=0.02, passes=1, priors="none"),
 ]
 
 

@@ -670,6 +670,14 @@ module itd_tb;
     write_reg(IRQ_ENABLE, 3);
   endtask
 
+  task automatic check_pass_results(input logic [15:0] freq, input logic [15:0] cycles, input string when);
+    logic [31:0] data;
+    read_reg(FREQ_LAST, data);
+    check(data === {16'h0, freq}, $sformatf("FREQ_LAST %s is %08h, expected %04h", when, data, freq));
+    read_reg(PASS_CYCLES, data);
+    check(data === {16'h0, cycles}, $sformatf("PASS_CYCLES %s is %08h, expected %04h", when, data, cycles));
+  endtask
+
   longint load_cycles;
   longint pass_cycles [1:2];
   longint pass_last_beat [1:2];
@@ -871,6 +879,7 @@ module itd_tb;
     check(case_beats % 10 != 0, "case partial loads a whole number of rows");
     run_case("noloop");
     run_case("short143");
+    run_case("fullload");
   endtask
 
   task automatic test_fullscale();
@@ -1072,6 +1081,10 @@ module itd_tb;
     end
     write_expect(EQ_A + 12'(4 * (taps - 1)), 32'h22, 4'hF, 1, error);
     check_all_regs();
+
+    // held past the top of PASS_CYCLES, which must stop there
+    while (clk_count < command_cycle + 66000)
+      @(posedge clk);
     ext_hold = 0;
     tries = 0;
     do begin
@@ -1080,6 +1093,7 @@ module itd_tb;
     end while (status.busy && tries < 2000);
     check(!status.busy && status.result == 1, "pass did not complete");
     check(ext_count == 32 * case_windows, $sformatf("pass sent %0d beats", ext_count));
+    check_pass_results(case_meta[5][15:0], 16'hFFFF, "after a held pass");
     check(apb_irq === 1'b0, "apb_irq high with IRQ_ENABLE zero");
     read_reg(IRQ_STATUS, data);
     check(data === 1, $sformatf("IRQ_STATUS after a pass is %08h", data));
@@ -1115,6 +1129,7 @@ module itd_tb;
     @(posedge pclk);
     wait_result(2, 200, 1);
     check(smp_taken == 0, "a LOAD held by its stream took beats");
+    check_pass_results(case_meta[5][15:0], 16'hFFFF, "after rst_n");
 
     // every register back at its reset value after presetn
     write_reg(IRQ_ENABLE, 3);
@@ -1124,6 +1139,7 @@ module itd_tb;
       write_reg(EQ_A + 12'(4 * j), 32'(j + 1));
     write_reg(LOAD_BEATS, case_beats);
     run_load(1);
+    check_pass_results(case_meta[5][15:0], 16'hFFFF, "after rst_n and a LOAD");
     plan_reset(3.0 + 0.001 * real'(random(9000)));
     pulse_reset(0, 1);
     @(posedge pclk);
@@ -1132,6 +1148,13 @@ module itd_tb;
     check(status == 0, $sformatf("STATUS after presetn is %b", status));
     read_reg(IRQ_STATUS, data);
     check(data === 0, $sformatf("IRQ_STATUS after presetn is %08h", data));
+    check_pass_results(0, 0, "after presetn");
+
+    // no pass has completed since presetn, so a LOAD leaves the pass results at zero
+    write_reg(LOAD_BEATS, case_beats);
+    write_reg(IRQ_ENABLE, 3);
+    run_load(1);
+    check_pass_results(0, 0, "after presetn and a LOAD");
   endtask
 
   // resets in mid-traffic and in every cycle of a command crossing
@@ -1241,6 +1264,10 @@ module itd_tb;
     check_all_regs();
     settle_after_reset(1);
     check(smp_taken == 600, $sformatf("LOAD under presetn took %0d of 600 beats", smp_taken));
+    check_pass_results(0, 0, "after presetn");
+    write_reg(LOAD_BEATS, case_beats);
+    run_load(1);
+    check_pass_results(0, 0, "after presetn and a LOAD");
     recovery_check();
 
     // presetn during a pass, which runs on unreported
@@ -1251,6 +1278,7 @@ module itd_tb;
     first_access(1);
     settle_after_reset(1);
     check(ext_count == 32 * case_windows, $sformatf("pass under presetn sent %0d beats", ext_count));
+    check_pass_results(0, 0, "after a pass that presetn left unreported");
     recovery_check();
 
     // both resets during a pass
@@ -1404,6 +1432,7 @@ module itd_tb;
       "workload": return 150_000.0;
       "stalls": return 250_000.0;
       "resets": return 600_000.0;
+      "apb": return 250_000.0;
       default: return 150_000.0;
     endcase
   endfunction
