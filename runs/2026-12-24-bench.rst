@@ -33,7 +33,8 @@ Survivor   Change                                                   Why no test 
 
 Survivor 17 points at a held copy of the metric read data that is redundant
 with the project's register-file model, which holds its output between
-reads. It stays, because the kit's model drives X in a cycle without a read.
+reads. Whether the copy is needed with a model that drives X in a cycle
+without a read has not been checked yet.
 
 Gate-level simulation of the synthesized netlist (the sign-off's gatesim on
 ``files.synth``) passed all eight runs from four starts each. The final
