@@ -18,8 +18,8 @@ The picture is the placed database of run 2026-12-24-place (commit of the
 ## Status
 
 The block is **not signed off**. The design is written at full size, the
-bench runs on the RTL, and the flow has reached detailed placement (and a
-first clock tree). Routing, the hand-off views and a whole sign-off run are
+bench, coverage and mutants pass on the RTL, and the flow has reached
+detailed placement (and a first clock tree). Routing, the hand-off views and a whole sign-off run are
 still open.
 
 | Target | Required | Measured | Run |
@@ -32,7 +32,9 @@ still open.
 | Pass cycles | <= 9,600 | 9,474 | bench `workload` |
 | Four instances at two passes | >= 1,400 Mb/s | 1,468 Mb/s | bench `workload` |
 | Timing-loop latency | <= 12 cycles | 11 (bit-exact with the model) | bench, all runs |
-| Vt mix (SLVT <= 28%, RVT >= 35%) | both | not measured | |
+| Coverage (lines, branches) | >= 90% each | 100%, 99.7% | 2026-12-24-bench |
+| Mutants (all, control) | >= 26 of 30, >= 14 of 20 | 28 of 30, 18 of 20 | 2026-12-24-bench |
+| Vt mix (SLVT <= 28%, RVT >= 35%) | both | SLVT 22.9%, RVT 66.2% (placed) | 2026-12-24-place |
 | Static IR drop | <= 2% per rail | not measured | |
 | DRC, LVS | clean | not run | |
 | Sign-off (`signoff run signoff/itd.toml`) | SIGNOFF PASS | not run whole | |
@@ -48,7 +50,8 @@ constraints for `func` and `shift`, placement, and `signoff run --early` on
 the placed database (lock, taps, constraints, exceptions and SDC pass).
 
 Open: the clock tree's setup misses into the sample macros, routing, GDS and
-the hand-off views, the whole sign-off run, coverage, the Vt mix, IR drop,
+the hand-off views, the whole sign-off run, IR drop, the first-pass timing loop at working
+noise (review case R1),
 and the open rows of `signoff/pending` and `doc/design_review.rst`.
 
 ## Tools
@@ -61,7 +64,7 @@ KLayout, Python 3 with NumPy, and pytest (installed by `.ci/run`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI: model tests, four-state check, bench and mutants, flow to global placement with its checks, `signoff run --early` |
+| `make ci` | the CI (about 12 minutes): model tests, four-state check, bench, coverage and mutants, flow to global placement with its checks, `signoff run --early` |
 | `make cases` | writes the test cases from the reference model |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan and placement (ORFS, results in `build/itd`) |
