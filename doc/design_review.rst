@@ -184,9 +184,9 @@ A second reading of the plan against the requirements found two more cases.
    * - R1
      - At equalizer noise of sigma 0.86 on levels spaced by 2, the seven-level slicer of the first pass is wrong about a quarter of the time, always towards the received value, so the Mueller-Muller error keeps only a few percent of its noise-free gain and a residual frequency error of 50 ppm walks the phase by about half a bit over a codeword.
      - serious
-     - Not built yet. The reset value of KI was raised from 9 to 11, which only narrows the case. Tentative decisions from a short-delay trellis search that keeps the loop within 12 cycles are the planned fix.
+     - Not built yet. The reset value of KI was raised from 9 to 11, which only narrows the case. The planned fix takes the first pass's target values from an eight-state search on the detector's trellis that decides one step late, which makes the loop 12 cycles.
      - model measurement (gain kept, lock over 24 seeds), bench run ``workload`` at working noise
-     - open
+     - open. Model, 24 seeds at 0.1% offset and 50 ppm residual: slicer 0 of 24 held at KI 9 and 20 of 24 at KI 11, the planned search 24 of 24 at both, with 202 of 406 gain per UI kept against 17 (run 2026-12-24-ted)
    * - R2
      - Nothing tied prior beats to a pass, so priors sent while the PASS command was crossing were either lost (the pass then waits forever for row 0) or counted for the next codeword.
      - serious
