@@ -2,7 +2,7 @@ PYTHON ?= python3
 EQ_TAPS ?= 7
 SIGNOFF_CONFIG = signoff/itd.toml
 
-.PHONY: all cases test-model bench mutants coverage xcheck early ci signoff vt-mix unit
+.PHONY: all cases test-model bench mutants coverage xcheck early ci signoff vt-mix unit scan-sim
 
 all: bench
 
@@ -48,3 +48,9 @@ unit:
 	$(PYTHON) tb/unit/frontend/run_tests.py --quick --threads 4
 	$(PYTHON) tb/unit/detector/run_tests.py --threads 4
 	$(MAKE) -C tb/unit/control verilator
+
+# scan shift simulation of a stitched netlist through every chain (Icarus, a few minutes)
+ITD_SCAN_DB ?= $(ITD_RESULTS)/6_final.odb
+
+scan-sim:
+	bash scripts/scan_shift_sim.sh $(ITD_SCAN_DB) $(ITD_RESULTS)/scan_chains.tsv

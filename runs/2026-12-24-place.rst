@@ -60,3 +60,16 @@ SLVT 22.9%.
 
 ``signoff run --early`` on the global-placement database passed lock,
 placement (taps), constrained, exceptions and sdc in both modes.
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift_sim.sh`` on a copy of the placed database and its chain
+list (Icarus, the kit's cell models, 3 min 37 s) shifted a random pattern
+through all eight chains in shift mode and compared every bit that came out::
+
+    SCAN PASS: 8 chains, longest 1250 flops, 11504 bits checked
+
+On a copy of that netlist with one scan input of chain 7 tied low, the same
+script failed with ``SCAN FAIL: 661 of 11504 bits wrong`` and exit status 1.
+The final netlist has not been simulated yet, because it does not exist.
