@@ -34,7 +34,9 @@ early:
 
 ci: test-model xcheck mutants flow-ci early
 
-signoff:
+signoff: signoff-flow
+	bash scripts/sim_xcheck.sh
+	bash scripts/scan_shift_sim.sh $(ITD_RESULTS)/6_final.odb $(ITD_RESULTS)/scan_chains.tsv
 	signoff run $(SIGNOFF_CONFIG)
 
 # own checks on a database (ITD_CHECK_DB, default the placed one)

@@ -335,17 +335,24 @@ area of that netlist.
 Region                 Position (um, x from west, y from south)  Contents
 =====================  ======================================  ===================================================
 west column            x 0 to 12                               APB register file, synchronizers, first pass-through stage
-sample macros          flush north, ``u_smp_mem_a`` at x 12 (MY), ``u_smp_mem_b`` at x 75 (R0)   pins face the sample channel
+sample macros          flush north, ``u_smp_mem_a`` at x 12 (MY), ``u_smp_mem_b`` at x 74.5 (R0)   pins face the sample channel
 sample channel         x 45 to 75                              sample loader, row buffers, fetch, interpolators
 front-end strip        x 12 to 118, y 0 to 32                  equalizer, timing loop
 prior macros           flush south, ``u_pri_mem_0`` at x 120 (MY), ``u_pri_mem_1`` at x 157 (R0)  pins face the prior channel
 prior channel          x 137 to 157                            prior packer and reader
-detector               x 175 to 225, and x 118 to 175 above the prior macros   window buffers, recursions, ``u_sm_mem``, LLR, reorder buffer
+detector               x 175 to 225, and x 118 to 175 above the prior macros   window buffers, recursions, ``u_sm_mem`` at x 194 (R0) at mid-height, LLR, reorder buffer
 east column            x 225 to 232                            second pass-through stage
 =====================  ======================================  ===================================================
 
 The macros sit on the manufacturing grid in R0 or MY only, because their
-pins are on M4 at one edge, with a 2 um halo in which the rows are cut. Pins
+pins are on M4 at one edge, with a 2 um halo in which the rows are cut.
+``u_smp_mem_b`` stands at x 74.5 rather than 75 and ``u_sm_mem`` at x 194,
+because the detailed router works in windows on a 3.99 um grid and could not
+reach pins that stood just inside a window edge. The register file also has
+a 3 um placement keep-out beyond its halo on its pin side, so that its 270
+pins at a 0.12 um pitch can be reached past the M5 straps. The two
+pass-through stages are fenced in the west and east columns, in the band at
+mid-height, so that the long wire is the stage-to-stage path. Pins
 are placed by edge: clocks, resets, APB, scan and the pass-through input on
 the west edge, the pass-through output on the east edge, the sample stream on
 the north edge and the prior and extrinsic streams on the south edge. The
@@ -376,6 +383,19 @@ crossings clk to pclk   none             bounded at 1,176 ps, no hold check
 The two single-cycle loops, the add-compare-select step and the phase
 accumulator, are built to close in RVT at the slow corner with at least 15%
 of the period to spare after placement.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at mid-height on the west edge. Its tree is built of BUFx12
+under a BUFx24 root, with clock wires estimated on M5, and every tree pin
+is held to 60 ps of slew at the slow corner by sizing drivers and splitting
+nets. The SRAM clock pins are kept off the tree builder, which would put them
+on a tree of their own. Afterwards each gets a BUFx24 in the channel beside
+its pin, joined to the tree net whose arrival brings the pin about 60 ps
+ahead of the register mean at the slow corner, so that the macro inputs gain
+hold margin and the read paths gain setup margin. ``pclk`` has its own tree
+in the west column.
 
 Port drivers and loads
 ~~~~~~~~~~~~~~~~~~~~~~

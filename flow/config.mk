@@ -81,16 +81,27 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ITD_FLOW)/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL  = $(ITD_FLOW)/scripts/global_connect.tcl
 export POST_RESIZE_TCL        = $(ITD_FLOW)/scripts/global_connect.tcl
 export POST_DETAIL_PLACE_TCL  = $(ITD_FLOW)/scripts/global_connect.tcl
-export POST_GLOBAL_ROUTE_TCL  = $(ITD_FLOW)/scripts/global_connect.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(ITD_FLOW)/scripts/grt_post.tcl
 
 # clock tree
+# The tree is built of BUFx12 under a BUFx24 root. Macro clock pins are hung after the
+# tree, each behind its own buffer, ITD_MACRO_CLOCK_ADVANCE_PS ahead of the register
+# mean at the slow corner. Tree nets whose pins exceed ITD_CLOCK_SLEW_PS there are
+# repaired in cts_post.tcl.
 export PRE_CTS_TCL            = $(ITD_FLOW)/scripts/cts_pre.tcl
 export POST_CTS_TCL           = $(ITD_FLOW)/scripts/cts_post.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx24_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export ITD_MACRO_CLOCK_ADVANCE_PS = 60
+export ITD_MACRO_CLOCK_BUFFER     = BUFx24_ASAP7_75t_R
+export ITD_CLOCK_SLEW_PS          = 60
+export ITD_MACRO_HALO_UM          = $(MACRO_ROWS_HALO_X)
 
 # repair
-export HOLD_SLACK_MARGIN  = 10
+# Hold is repaired with 15 ps to spare at the fast corner, because the flow times
+# estimated wires and sign-off times extracted ones.
+export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100
 

@@ -14,7 +14,7 @@ define orfs_run
 	grep -q "$(4)" $(ITD_LOGS)/$(2).log
 endef
 
-.PHONY: synth floorplan global-place place cts route finish
+.PHONY: synth floorplan global-place place cts global-route route finish signoff-flow
 synth:
 	$(ORFS) synth
 floorplan:
@@ -25,10 +25,19 @@ place:
 	$(ORFS) place
 cts:
 	$(ORFS) cts
+global-route:
+	$(ORFS) grt
 route:
 	$(ORFS) route
 finish:
 	$(ORFS) finish
+
+# Sign-off judges a database built from this checkout alone, so every step is run
+# again from synthesis. The Vt mix is measured on the final database.
+signoff-flow:
+	$(ORFS) clean_all
+	$(ORFS) finish
+	$(MAKE) --no-print-directory vt-mix ITD_CHECK_DB=$(ITD_RESULTS)/6_final.odb
 
 # checks
 .PHONY: flow-ci ci-check check-floorplan place-report layout-image

@@ -49,3 +49,13 @@ without taps and fill.
      - 
      - 57,305 with the tree and hold buffers
      - 
+   * - 2026-12-24-route
+     - 345c806 and the flow changes of the record
+     - global route; detailed route stopped with DRT-0255
+     - -54.9 (global route)
+     - -135
+     - +9.8 (global route)
+     - 0
+     - 
+     - 56,073
+     - 7,948

@@ -1,14 +1,9 @@
 # port budgets now count from the built tree
 set ::clock_tree_built 1
 source $::env(ITD_SDC)
+estimate_parasitics -placement
 
-# Every macro input needs 50 ps of hold, so the macro clock pins go on the register
-# tree about 60 ps ahead of the register mean at the slow corner. Each takes the tree
-# net, reached through buffers only, whose driver arrives nearest that time, with a
-# charge for the distance so that a near driver wins among similar ones.
 set block [ord::get_db_block]
-set advance [expr {$::env(ITD_MACRO_CLOCK_ADVANCE_PS) * 1e-12}]
-set distance_charge [expr {0.3e-12}]
 
 proc tree_nets {root} {
   set nets [list $root]
@@ -19,68 +14,245 @@ proc tree_nets {root} {
     lappend found $net
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [string match ICG* [[$inst getMaster] getName]]} {
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
         continue
       }
-      set outputs {}
-      foreach pin [$inst getITerms] {
-        if {[$pin isOutputSignal]} {
-          lappend outputs $pin
-        }
-      }
-      if {[llength $outputs] == 1 && [[$inst getMaster] isSequential] == 0 && [llength [$inst getITerms]] <= 4} {
-        set next [[lindex $outputs 0] getNet]
-        if {$next ne "NULL" && $next ni $found} {
-          lappend nets $next
-        }
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [$output getNet] ni $found} {
+        lappend nets [$output getNet]
       }
     }
   }
   return $found
 }
 
-proc net_arrival {net corner} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set pin [sta::find_pin [$iterm getName]]
-      set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-      foreach {clock times} $arrival {
-        if {[dict exists $times $corner]} {
-          return [list [dict get $times $corner] [$iterm getBBox]]
-        }
-      }
+proc pin_arrival {pin_name corner} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin $pin_name]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  dict for {clock times} $arrival {
+    if {[dict exists $times $corner]} {
+      return [dict get $times $corner]
     }
   }
-  foreach bterm [$net getBTerms] {
-    return [list 0.0 [$bterm getBBox]]
-  }
-  return {}
+  return ""
 }
 
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc nearest_pin_distance {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return [ord::dbu_to_microns $best]
+}
+
+proc worst_sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set vertex [lindex [[sta::find_pin [$iterm getName]] vertices] 0]
+      set worst [expr {max($worst, [$vertex slew rise max], [$vertex slew fall max])}]
+    }
+  }
+  return $worst
+}
+
+# clock slew
+# The tree builder sizes its buffers for capacitance, not for the clock-pin slew
+# limit. A tree net whose pins see more than the limit at the slow corner first gets a
+# larger driver, and if that is not enough, its far half of sinks moves to a second
+# driver placed among them.
+set slow_limit [expr {$::env(ITD_CLOCK_SLEW_PS) * 1e-12}]
+set largest [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
+set upsized 0
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [driver_iterm $net]
+  if {$driver eq "" || [worst_sink_slew $net] <= $slow_limit} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_R$} [[$inst getMaster] getName]] && [$inst getMaster] ne $largest} {
+    $inst swapMaster $largest
+    incr upsized
+  }
+}
+estimate_parasitics -placement
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [driver_iterm $net]
+  if {$driver eq "" || [worst_sink_slew $net] <= $slow_limit} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[$inst getMaster] ne $largest} {
+    continue
+  }
+  lassign [$inst getLocation] driver_x driver_y
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend sinks [list [expr {abs([$box xCenter] - $driver_x) + abs([$box yCenter] - $driver_y)}] $iterm [$box xCenter] [$box yCenter]]
+    }
+  }
+  set far [lrange [lsort -real -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
+  set x 0
+  set y 0
+  foreach sink $far {
+    set x [expr {$x + [lindex $sink 2]}]
+    set y [expr {$y + [lindex $sink 3]}]
+  }
+  set second [odb::dbInst_create $block $largest clkbuf_split_$split]
+  $second setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  $second setPlacementStatus PLACED
+  $second setSourceType TIMING
+  set second_net [odb::dbNet_create $block clknet_split_$split]
+  $second_net setSigType CLOCK
+  [$second findITerm A] connect [[$inst findITerm A] getNet]
+  [$second getFirstOutput] connect $second_net
+  foreach sink $far {
+    [lindex $sink 1] connect $second_net
+  }
+  incr split
+}
+
+# The clock ports are driven like a leaf of the SoC's tree, which cannot drive the
+# wire to the root buffer at mid-block. A buffer at each port takes that wire over.
+foreach port {clk pclk} {
+  set net [[$block findBTerm $port] getNet]
+  if {[worst_sink_slew $net] <= $slow_limit} {
+    continue
+  }
+  set box [[$block findBTerm $port] getBBox]
+  set root [odb::dbInst_create $block $largest clkbuf_port_$port]
+  $root setLocation [expr {[$box xMax] + [ord::microns_to_dbu 2.0]}] [$box yCenter]
+  $root setPlacementStatus PLACED
+  $root setSourceType TIMING
+  set root_net [odb::dbNet_create $block clknet_port_$port]
+  $root_net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm connect $root_net
+  }
+  [$root findITerm A] connect $net
+  [$root getFirstOutput] connect $root_net
+  incr split
+}
+utl::info FLW 933 "cts: $upsized clock drivers sized up, $split clock wires split for the slew limit"
+estimate_parasitics -placement
+
+# macro clock buffers
+# Every macro input needs 50 ps of hold, so each macro clock pin is clocked about 60 ps
+# ahead of the register mean at the slow corner. A buffer stands in the channel beside
+# each pin, so that the pin sees a short wire, and its input joins the tree net whose
+# arrival and distance bring the pin nearest that target. The delay from a tree net to
+# the pin grows with the wire to the buffer, so each choice is timed in place: the
+# first trial gives that delay, which ranks the other candidates, and the best of at
+# most three trials stays.
+set advance [expr {$::env(ITD_MACRO_CLOCK_ADVANCE_PS) * 1e-12}]
+set tolerance [expr {10e-12}]
+set distance_charge [expr {0.5e-12}]
+set reach 80.0
+set halo [ord::microns_to_dbu $::env(ITD_MACRO_HALO_UM)]
+set buffer_master [[ord::get_db] findMaster $::env(ITD_MACRO_CLOCK_BUFFER)]
+set offset [expr {90e-12}]
+set index 0
 foreach entry $::itd_macro_clock_pins {
   lassign $entry inst_name pin_name root_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set macro [$block findInst $inst_name]
+  set iterm [$macro findITerm $pin_name]
   lassign [::clock_arrival::measure $root_name] clock pins means
   set target [expr {[dict get $means slow] - $advance}]
+
   set pin_box [$iterm getBBox]
-  set best ""
+  set macro_box [$macro getBBox]
+  set y [$pin_box yCenter]
+  if {abs([$pin_box xCenter] - [$macro_box xMin]) < abs([$pin_box xCenter] - [$macro_box xMax])} {
+    set x [expr {[$macro_box xMin] - $halo - [ord::microns_to_dbu 1.0]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $halo + [ord::microns_to_dbu 1.0]}]
+  }
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType TIMING
+  set pin_net [odb::dbNet_create $block clknet_macro_$index]
+  $pin_net setSigType CLOCK
+  [$buffer getFirstOutput] connect $pin_net
+  $iterm connect $pin_net
+  set buffer_input [$buffer findITerm A]
+  incr index
+
+  set candidates {}
   foreach net [tree_nets [$block findNet $root_name]] {
-    set arrival [net_arrival $net slow]
-    if {![llength $arrival]} {
+    set driver [driver_iterm $net]
+    if {$driver eq "" || [string match clkbuf_macro_* [[$driver getInst] getName]]} {
       continue
     }
-    lassign $arrival time box
-    set distance [ord::dbu_to_microns [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]]
-    set cost [expr {abs($time - $target) + $distance * $distance_charge}]
+    set distance [nearest_pin_distance $net $x $y]
+    if {$distance > $reach} {
+      continue
+    }
+    set arrival [pin_arrival [$driver getName] slow]
+    if {$arrival ne ""} {
+      lappend candidates [list $net $arrival $distance]
+    }
+  }
+  if {![llength $candidates]} {
+    utl::error FLW 932 "cts: no tree net within $reach um of $inst_name/$pin_name"
+  }
+
+  set tried {}
+  set best ""
+  for {set trial 0} {$trial < 3} {incr trial} {
+    set ranked {}
+    foreach candidate $candidates {
+      lassign $candidate net arrival distance
+      if {$net ni $tried} {
+        lappend ranked [list [expr {abs($arrival + $offset - $target) + $distance * $distance_charge}] $net $arrival $distance]
+      }
+    }
+    if {![llength $ranked]} {
+      break
+    }
+    lassign [lindex [lsort -real -index 0 $ranked] 0] cost net arrival distance
+    lappend tried $net
+    $buffer_input connect $net
+    estimate_parasitics -placement
+    set measured [pin_arrival [$iterm getName] slow]
+    set offset [expr {$measured - $arrival}]
+    set cost [expr {abs($measured - $target) + $distance * $distance_charge}]
     if {$best eq "" || $cost < $best_cost} {
       set best $net
       set best_cost $cost
-      set best_time $time
+      set best_time $measured
+    }
+    if {abs($measured - $target) < $tolerance} {
+      break
     }
   }
-  $iterm connect $best
-  utl::info FLW 931 [format "cts: %s/%s on %s, driver at %.0f ps against a target of %.0f ps" \
-    $inst_name $pin_name [$best getName] [expr {$best_time * 1e12}] [expr {$target * 1e12}]]
+  $buffer_input connect $best
+  utl::info FLW 931 [format "cts: %s/%s by %s on %s, pin at %.0f ps against a target of %.0f ps" \
+    $inst_name $pin_name [$buffer getName] [$best getName] [expr {$best_time * 1e12}] [expr {$target * 1e12}]]
 }
 estimate_parasitics -placement
 

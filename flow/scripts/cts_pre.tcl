@@ -16,3 +16,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 930 "cts: [llength $::itd_macro_clock_pins] macro clock pins held off the tree"
+
+# The platform estimates clock wires at 51 ohm/um, but the tree is routed on M4 and
+# above, so it is built and timed with the M5 figures.
+set_wire_rc -clock -layer M5

@@ -1,12 +1,18 @@
 # macros from the floorplan table, x from the west edge of the core
 # Sample macros sit flush north and prior macros flush south, each pair with its pins
 # facing the channel between them. The metric register file sits in the detector.
+# The detailed router works in windows on a 3.99 um grid from the die origin, and it
+# stopped with DRT-0255 on macro pins that stood within 1.6 um of a window edge
+# (u_smp_mem_b at 75.0 and u_sm_mem at 196.0), and at 197.5 on register file pins
+# whose approach crossed a column of core strap vias 0.5 um from the halo. Both
+# macros are placed so that their pin edge stands about 3 um inside a window, and the
+# register file more than 2 um clear of the nearest core strap.
 set macro_table {
   fakeram7_256x256   *smp_mem_a*  12.0 north MY
-  fakeram7_256x256   *smp_mem_b*  75.0 north R0
+  fakeram7_256x256   *smp_mem_b*  74.5 north R0
   fakeram_256x128    *pri_mem_0* 120.0 south MY
   fakeram_256x128    *pri_mem_1* 157.0 south R0
-  fakeregfile_128x64 *sm_mem*    196.0 middle R0
+  fakeregfile_128x64 *sm_mem*    194.0 middle R0
 }
 
 set block [ord::get_db_block]
@@ -42,4 +48,54 @@ foreach {master pattern x edge orient} $macro_table {
   place_macro -macro_name [$inst getName] -location $location -orientation $orient -exact
   $inst setPlacementStatus FIRM
   puts "macro [$inst getName] ($master) at $location $orient"
+}
+
+# register file keep-out
+# The register file brings about 200 pins out of one 33.6 um edge into the densest
+# region of the block, and the router could not reach some of them through the 2 um
+# halo alone (DRT-0255). A 3 um placement blockage beyond the halo on its pin side
+# leaves room for the escapes. It stops 0.2 um short of the halo, clear of the end caps.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match *sm_mem* [$inst getName]]} {
+    set box [$inst getBBox]
+  }
+}
+set halo_dbu [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]
+set keepout_right [expr {[$box xMin] - $halo_dbu - [ord::microns_to_dbu 0.2]}]
+odb::dbBlockage_create $block [expr {$keepout_right - [ord::microns_to_dbu 3.0]}] [expr {[$box yMin] - $halo_dbu}] \
+  $keepout_right [expr {[$box yMax] + $halo_dbu}]
+
+# pass-through stages
+# The two stages of the pass-through bus have no other logic, so the placer may put
+# them anywhere along the bus. Fences hold the first stage in the west column and the
+# second in the east column, both in the band at mid-height, so that the long wire is
+# the stage-to-stage path and each gated clock stays local.
+# Fence edges are held to rows and sites, or the legalizer can leave a cell astride one.
+set row_height 0.27
+set site_width 0.054
+proc snap {value origin step} {
+  return [expr {$origin + round(($value - $origin) / $step) * $step}]
+}
+set band_low [snap [expr {($core_y + $core_top) / 2 - 12.0}] $core_y $row_height]
+set band_high [snap [expr {($core_y + $core_top) / 2 + 12.0}] $core_y $row_height]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set fence_width 12.0
+set fence_table [list \
+  west u_wdb_pipe/west_* u_wdb_pipe/u_west_gate/* [snap [expr {$core_x + 1.0}] $core_x $site_width] [snap [expr {$core_x + $fence_width - 2.0}] $core_x $site_width] \
+  east u_wdb_pipe/east_* u_wdb_pipe/u_east_gate/* [snap [expr {$core_right - $fence_width}] $core_x $site_width] \
+  [snap [expr {$core_right - 1.0}] $core_x $site_width]]
+foreach {side stage_pattern gate_pattern x_low x_high} $fence_table {
+  set region [odb::dbRegion_create $block wdb_$side]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $x_low] [ord::microns_to_dbu $band_low] \
+    [ord::microns_to_dbu $x_high] [ord::microns_to_dbu $band_high]
+  set group [odb::dbGroup_create $region wdb_$side]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $stage_pattern [$inst getName]] || [string match $gate_pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts [format "fence wdb_%s: %d cells in x %.1f to %.1f, y %.1f to %.1f" $side $members $x_low $x_high $band_low $band_high]
 }
