@@ -12,21 +12,23 @@ ports and registers in `doc/interface.rst`.
 
 ![placed layout](doc/images/itd_placed.png)
 
-The picture is the placed database of run 2026-12-24-place (commit of the
-"EQ_TAPS 7" change), before the clock tree.
+The picture is the placed database of run 2026-12-24-place (commit
+6668c18), before the clock tree.
 
 ## Status
 
 The block is **not signed off**. The design is written at full size, the
 bench, coverage and mutants pass on the RTL, and the flow has reached
-detailed placement (and a first clock tree). Routing, the hand-off views and a whole sign-off run are
-still open.
+global routing with the clock tree built and hold repaired. Detailed routing
+stops on pins of the register file, so GDS, the hand-off views and a whole
+sign-off run are still open.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS (func, placed, ideal clocks) | WNS >= -0.06 ns after placement | +0.109 ns, TNS 0 | 2026-12-24-place |
-| Setup at SS after the clock tree | >= 0 | -0.159 ns (SRAM write data) | 2026-12-24-cts |
-| Hold at FF | >= 0 | not measured after repair | |
+| Setup at SS after the clock tree (global route, flow's estimate) | >= 0 | -0.055 ns, TNS -0.135 ns (`wdb_in` port paths) | 2026-12-24-route |
+| Hold at FF (global route, flow's estimate) | >= 0 | +0.010 ns after 6,459 hold buffers | 2026-12-24-route |
+| Detailed routing | no violation | not complete: DRT-0255 on register-file pins | 2026-12-24-route |
 | Placed standard cells | about 47,000 | 47,427 (EQ_TAPS 7) | 2026-12-24-place |
 | Load cycles | <= 2,800 | 2,390 | bench `workload` |
 | Pass cycles | <= 9,600 | 9,474 | bench `workload` |
@@ -49,14 +51,15 @@ unit, macro models, the floorplan, pins, power grid, scan swap and stitching,
 constraints for `func` and `shift`, placement, and `signoff run --early` on
 the placed database (lock, taps, constraints, exceptions and SDC pass).
 
-Open: the clock tree's setup misses into the sample macros, routing, GDS and
-the hand-off views, the whole sign-off run, IR drop, the first-pass timing loop at working
-noise (review case R1),
-and the open rows of `signoff/pending` and `doc/design_review.rst`.
+Open: detailed routing (register-file pin access), the setup miss on the
+pass-through input ports after the tree, GDS and the hand-off views, the
+whole sign-off run (so no `signoff/pending` list yet), IR drop, the
+first-pass timing loop at working noise (review case R1), and the open rows
+of `doc/design_review.rst`.
 
 ## Tools
 
-The project needs the machine's `signoff` command (the sign-off), 
+The project needs the machine's `signoff` command (the sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5, Icarus Verilog,
 KLayout, Python 3 with NumPy, and pytest (installed by `.ci/run`).
 
