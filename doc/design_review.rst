@@ -140,7 +140,7 @@ Budgets
      - minor
      - Hold buffers sit in the channels, which count them.
      - hold at the fast corner after the clock tree
-     - open, hold at FF stopped at -98 ps on the sample macros after the first tree
+     - open, the first tree stopped at -98 ps on the sample macros, the rebuilt tree with buffered macro clocks reaches +9.8 ps at global route in the flow's estimate (run 2026-12-24-route), sign-off timing not run
    * - B3
      - The register file's write mask (as O3).
      - minor
