@@ -7,8 +7,8 @@ a 4-tap, 32-phase interpolator under a second-order timing loop, a 2-D
 equalizer to the target 1 + 2D + 2D^2 + D^3, and a sliding-window max-log
 forward-backward detector over an 8-state trellis that streams extrinsic
 LLRs back to the decoder. It is one flat ASAP7 hard macro at 850 MHz with
-five SRAM macros. The design is specified in `doc/specification.rst`, its
-ports and registers in `doc/interface.rst`.
+five SRAM macros. The design is given in the Chegutu-ITD specification and
+its ports and registers in the Chegutu-ITD interface, both in `doc/`.
 
 ![placed layout](doc/images/itd_placed.png)
 
@@ -55,7 +55,7 @@ Open: detailed routing (register-file pin access), the setup miss on the
 pass-through input ports after the tree, GDS and the hand-off views, the
 whole sign-off run (so no `signoff/pending` list yet), IR drop, the
 first-pass timing loop at working noise (review case R1), and the open rows
-of `doc/design_review.rst`.
+of the design review table in `doc/`.
 
 ## Tools
 
