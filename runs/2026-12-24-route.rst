@@ -165,6 +165,23 @@ The figures of this run are read on the global routes with the flow's SDC,
 which leaves ``scan_en`` and ``test_mode`` free. The macros have only a
 typical view, so the macro figures are estimates.
 
+Last attempt
+------------
+
+With ``u_sm_mem`` at x 194 and its 3 um keep-out, on commit b8a3083, the
+global router did not clear its overflow in 30 extra iterations and
+stopped::
+
+    Total          3143217        715494           22.76%             2 /  5 / 100
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The overflow is on M3 (40) and M5 (41), with a few on M4, M6 and M7. The
+congestion map of this run has not been read yet. The second run's
+placement of the register file (x 197.5, no keep-out) routed globally
+without overflow but failed detailed routing on its pins, so the next step
+is to read both maps and choose a position and keep-out that serve both
+routers, rather than to move the macro again by trial.
+
 Open
 ----
 

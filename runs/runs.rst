@@ -59,3 +59,13 @@ without taps and fill.
      - 
      - 56,073
      - 7,948
+   * - 2026-12-24-route, last attempt
+     - b8a3083
+     - global route failed (GRT-0116)
+     - 
+     - 
+     - 
+     - 100
+     - 
+     - 
+     - 
