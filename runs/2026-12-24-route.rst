@@ -138,8 +138,8 @@ pins is a pair of core M5 straps at x 195.7 to 196.0 with a via stack from M2
 on every rail, 0.5 um from the halo. Every approach on M4 has to cross that
 column. The register file was moved to x 194.0, where its pin edge stands 3.5
 um inside a window and 2.4 um clear of the nearest strap, and a fourth run was
-started from the floorplan. It and a fifth run of the same settings stopped in
-global routing (below).
+started from the floorplan. It was ended in global routing, and a fifth run of
+the same settings stopped there with overflow (below).
 
 The table gives the second run at global route, which has the same tree and
 repairs as the fourth.
