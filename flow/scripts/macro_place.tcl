@@ -25,6 +25,43 @@ proc on_grid {value grid} {
   return [ord::dbu_to_microns [expr {$dbu - $dbu % $grid}]]
 }
 
+# M4 pin centres on the M4 tracks
+# The macros bring their signal pins out on M4, 0.024 um squares at a 0.144 um pitch,
+# three M4 tracks. Flush with the core's north edge at 117.99 um, the register file's
+# pin centres stood 6 nm off the tracks (DRT-0419 on each pin), the pin-access step
+# found no planar access to any macro pin, and the detailed router stopped on some of
+# the pins in iteration 0 (DRT-0255). A north macro is therefore lowered to the next
+# position at which its pin centres lie on M4 tracks; the step is under one track pitch
+# (6 nm for the outline of the RTL freeze). The south macros sit at the core's edge,
+# where the centres fall half a pitch off; they are left there, since a 24 nm step
+# would take them off the edge and their pins routed.
+proc m4_track_floor {inst y} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  set pattern [$grid getGridPatternY 0]
+  set origin [lindex $pattern 0]
+  set step [lindex $pattern 2]
+  set pin_y {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} { continue }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+          break
+        }
+      }
+      if {$pin_y ne {}} { break }
+    }
+    if {$pin_y ne {}} { break }
+  }
+  if {$pin_y eq {}} {
+    utl::error FLW 902 "[$inst getName]: no M4 signal pin to align"
+  }
+  set y_dbu [ord::microns_to_dbu $y]
+  set offset [expr {($y_dbu + $pin_y - $origin) % $step}]
+  return [ord::dbu_to_microns [expr {$y_dbu - $offset}]]
+}
+
 foreach {master pattern x edge orient} $macro_table {
   set found {}
   foreach inst [$block getInsts] {
@@ -38,7 +75,7 @@ foreach {master pattern x edge orient} $macro_table {
   set inst [lindex $found 0]
   set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
   switch $edge {
-    north  { set y [expr {$core_top - $height}] }
+    north  { set y [m4_track_floor $inst [expr {$core_top - $height}]] }
     south  { set y $core_y }
     middle { set y [expr {($core_y + $core_top - $height) / 2}] }
   }
