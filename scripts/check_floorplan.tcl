@@ -54,6 +54,9 @@ if {$placed_util > 0.70} {
 }
 
 # macros: x from the core's west edge, flush with their edge, R0 or MY
+# Flush means inside the core and less than one M4 track pitch from its edge, since
+# the floorplan aligns each macro's M4 pin centres to the M4 tracks.
+set flush_tolerance 0.048
 set macro_targets {
   fakeram7_256x256   *smp_mem_a*  12.0 north MY
   fakeram7_256x256   *smp_mem_b*  75.0 north R0
@@ -87,11 +90,11 @@ foreach {master pattern x edge orient} $macro_targets {
   switch $edge {
     north {
       if {abs($left - $x) > 0.5} { fail "macro [$inst getName] at x $left, not $x" }
-      if {abs($top - [um [$core yMax]]) > 0.01} { fail "macro [$inst getName] is not flush north" }
+      if {$top > [um [$core yMax]] || [um [$core yMax]] - $top >= $flush_tolerance} { fail "macro [$inst getName] is not flush north" }
     }
     south {
       if {abs($left - $x) > 0.5} { fail "macro [$inst getName] at x $left, not $x" }
-      if {abs($bottom - [um [$core yMin]]) > 0.01} { fail "macro [$inst getName] is not flush south" }
+      if {$bottom < [um [$core yMin]] || $bottom - [um [$core yMin]] >= $flush_tolerance} { fail "macro [$inst getName] is not flush south" }
     }
     detector {
       if {$left < $x || $left + [um [$box getDX]] > $core_width - 7.0} { fail "macro [$inst getName] is outside the detector" }

@@ -155,6 +155,14 @@ foreach port {clk pclk} {
   [$root getFirstOutput] connect $root_net
   incr split
 }
+# The tree builder gives each root net a double-spacing rule. The port nets reach
+# pins that stand one M4 track from their neighbours on the west edge, where the
+# detailed router could not keep the double spacing (M4 spacing between clk and
+# apb_pslverr, pclk and apb_prdata[12], run I). The port nets are short once
+# the port buffers stand beside the pins, so they route with the default rule.
+foreach port {clk pclk} {
+  [[$block findBTerm $port] getNet] setNonDefaultRule NULL
+}
 utl::info FLW 933 "cts: $upsized clock drivers sized up, $split clock wires split for the slew limit"
 estimate_parasitics -placement
 

@@ -30,12 +30,13 @@ proc on_grid {value grid} {
 # three M4 tracks. Flush with the core's north edge at 117.99 um, the register file's
 # pin centres stood 6 nm off the tracks (DRT-0419 on each pin), the pin-access step
 # found no planar access to any macro pin, and the detailed router stopped on some of
-# the pins in iteration 0 (DRT-0255). A north macro is therefore lowered to the next
-# position at which its pin centres lie on M4 tracks; the step is under one track pitch
-# (6 nm for the outline of the RTL freeze). The south macros sit at the core's edge,
-# where the centres fall half a pitch off; they are left there, since a 24 nm step
-# would take them off the edge and their pins routed.
-proc m4_track_floor {inst y} {
+# the pins in iteration 0 (DRT-0255). With the north macros aligned, the prior macros
+# at the south edge, whose centres fell half a pitch off, were left with shorts
+# between their M4 obstruction and the wires into their pins (run I). Each macro is
+# therefore moved away from its edge to the nearest position at which its pin centres
+# lie on M4 tracks, less than one track pitch (6 nm north and 24 nm south for the
+# outline of the RTL freeze).
+proc m4_track_align {inst y direction} {
   set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
   set pattern [$grid getGridPatternY 0]
   set origin [lindex $pattern 0]
@@ -59,7 +60,13 @@ proc m4_track_floor {inst y} {
   }
   set y_dbu [ord::microns_to_dbu $y]
   set offset [expr {($y_dbu + $pin_y - $origin) % $step}]
-  return [ord::dbu_to_microns [expr {$y_dbu - $offset}]]
+  if {$offset == 0} {
+    return $y
+  }
+  if {$direction eq "down"} {
+    return [ord::dbu_to_microns [expr {$y_dbu - $offset}]]
+  }
+  return [ord::dbu_to_microns [expr {$y_dbu + $step - $offset}]]
 }
 
 foreach {master pattern x edge orient} $macro_table {
@@ -75,8 +82,8 @@ foreach {master pattern x edge orient} $macro_table {
   set inst [lindex $found 0]
   set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
   switch $edge {
-    north  { set y [m4_track_floor $inst [expr {$core_top - $height}]] }
-    south  { set y $core_y }
+    north  { set y [m4_track_align $inst [expr {$core_top - $height}] down] }
+    south  { set y [m4_track_align $inst $core_y up] }
     middle { set y [expr {($core_y + $core_top - $height) / 2}] }
   }
   set location [list [on_grid [expr {$core_x + $x}] $grid] [on_grid $y $grid]]
