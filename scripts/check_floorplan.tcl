@@ -222,12 +222,33 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
+  # A wire runs on a layer where two of its points on that layer are apart, or where
+  # it has a patch. Every wire starts at its M1 pins with a point and a via up; that
+  # point is the pin's access, not routing on M1.
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
-  while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+  set previous {}
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
     set layer [$decoder getLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > 0 &&
-        ([$layer getRoutingLevel] < $layer_low || [$layer getRoutingLevel] > $layer_high)} {
+    set outside [expr {$layer ne "NULL" && [$layer getRoutingLevel] > 0 &&
+                       ([$layer getRoutingLevel] < $layer_low || [$layer getRoutingLevel] > $layer_high)}]
+    set runs 0
+    if {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [$decoder getPoint]
+      if {$previous ne {} && [lrange $point 0 1] ne [lrange $previous 0 1]} {
+        set runs 1
+      }
+      set previous $point
+    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+      set runs 1
+    } elseif {$opcode != $::odb::dbWireDecoder_ITERM && $opcode != $::odb::dbWireDecoder_BTERM} {
+      set previous {}
+    }
+    if {$outside && $runs} {
       fail "net [$net getName] is routed on [$layer getName]"
       break
     }
