@@ -40,7 +40,7 @@ Operation
      - minor
      - The wrapper ties the mask to write all bits and both clocks are on ``clk``.
      - sign-off check ``macros``
-     - open
+     - passed, sign-off check ``macros`` 15 of 15 on the routed database (run 2026-12-24-first-pass, run J)
    * - O4
      - The cycle figures would not reach the sign-off.
      - rejected
@@ -102,13 +102,13 @@ Limits, errors and mode changes
      - minor
      - Every SRAM read is captured in the cycle after it is issued.
      - bench run ``stalls``, gate-level simulation
-     - passed on the RTL, gate-level simulation not run
+     - passed on the RTL; sign-off check ``gatesim`` 16 of 16 on the synthesized and final netlists (run 2026-12-24-first-pass, run J)
    * - L6
      - The one ASAP7 flop with asynchronous reset has no scan input.
      - minor
      - The synchronizers are chains of scan flops and ``test_mode`` holds the synchronized resets released.
      - scan shift simulation, sign-off check ``crossings``
-     - open
+     - passed, the scan shift simulation of the final netlist flushes all 8 chains and sign-off check ``crossings`` passes 8 of 8 (run 2026-12-24-first-pass, run J)
    * - L7
      - A ready flop accepted a beat at the reset edge.
      - minor
@@ -140,19 +140,19 @@ Budgets
      - minor
      - Hold buffers sit in the channels, which count them.
      - hold at the fast corner after the clock tree
-     - open, the first tree stopped at -98 ps on the sample macros, the rebuilt tree with buffered macro clocks reaches +9.8 ps at global route in the flow's estimate (run 2026-12-24-route), and hold meets its 15 ps margin at global route on the frozen RTL (run 2026-12-24-regfile), sign-off timing not run
+     - passed at sign-off: hold +29.2 ps at SS, +15.6 at TT and +3.2 at FF in both modes on the routed database (run 2026-12-24-first-pass, run J); the margin at FF is thin
    * - B3
      - The register file's write mask (as O3).
      - minor
      - As O3.
      - as O3
-     - open
+     - passed, as O3
    * - B4
      - The pass-through band takes about a quarter of the channels' M6 tracks.
      - minor
      - The SRAM wiring in the band's height stays on M2 to M5.
      - global-route congestion map of the band
-     - open. The congestion report without extra iterations put overflow in the band's rows over the macros, where M6 has six tracks a gcell. With 90% of M6 kept for the global router there is no overflow (run 2026-12-24-regfile). Detailed routing has not completed
+     - passed. With 90% of M6 kept for the global router there is no overflow (run 2026-12-24-regfile), and run J of 2026-12-24-first-pass routed clean with the band on M6 (picture in the README)
    * - B5
      - ``EQ_TAPS`` chosen to come nearest the cell estimate.
      - rejected

@@ -55,8 +55,12 @@ check-floorplan:
 place-report: place
 	$(call orfs_run,flow/scripts/report_place.tcl,report_place,$(ITD_RESULTS)/3_place.odb,FLW-0961)
 
+# picture of a database: the placed one by default, the routed one with
+# ITD_IMAGE_DB=$(ITD_RESULTS)/6_final.odb ITD_IMAGE_NAME=itd_routed
+ITD_IMAGE_DB ?= $(ITD_RESULTS)/3_place.odb
+ITD_IMAGE_NAME ?= itd_placed
 layout-image:
-	$(call orfs_run,flow/scripts/layout_image.tcl,layout_image,$(ITD_RESULTS)/3_place.odb,FLW-0971,QT_QPA_PLATFORM=offscreen ITD_IMAGE=$(ITD_WORK)/itd_placed.png)
+	$(call orfs_run,flow/scripts/layout_image.tcl,layout_image,$(ITD_IMAGE_DB),FLW-0971,QT_QPA_PLATFORM=offscreen ITD_IMAGE=$(ITD_WORK)/$(ITD_IMAGE_NAME).png)
 
 # hand-off views of the routed block: netlist, abstract, SPEF, SDC and a timing model
 # at the slow and the fast corner, each written in its own session

@@ -125,3 +125,11 @@ Not run
 No detailed route completed, so the GDS, the hand-off views, the scan shift
 simulation of the final netlist and ``signoff run signoff/itd.toml`` whole
 were not run, and ``signoff/pending`` was not written.
+
+Cause found
+-----------
+
+The record 2026-12-24-first-pass gives the cause: the register file's M4 pin
+centres stood 6 nm off the M4 tracks at its flush-north position, and no
+macro pin had a planar access point. With every macro aligned to the tracks,
+run J routed clean.

@@ -99,3 +99,23 @@ without taps and fill.
      - 
      - 48,426 placed, 53,963 at global route
      - 7,128 placed, 7,768 at global route
+   * - 2026-12-24-first-pass (run I)
+     - f454895
+     - detailed route, stopped at 50 violations (iteration 12)
+     - +0.0 (global route)
+     - 0
+     - +11.8 (global route, against a 15 ps margin)
+     - 0
+     - 50 (router)
+     - 
+     - 
+   * - 2026-12-24-first-pass (run J)
+     - ffc4de1
+     - GDS and a whole sign-off run: FAIL on ``electrical`` (slew) only
+     - +12.7 (sign-off)
+     - 0
+     - +3.2 (sign-off)
+     - 0
+     - 0 (router); 0 (deck, 58 of 288 windows)
+     - 55,443 placed
+     - 7,880.3

@@ -1,4 +1,4 @@
-# picture of the placed block: cells, macros and pins, without the power grid
+# picture of a block database: cells, macros, pins and any signal wires, without the power grid
 read_db $::env(ITD_DB)
 save_image -resolution 0.2 \
   -display_option {{Nets/Power} false} \

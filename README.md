@@ -10,40 +10,47 @@ LLRs back to the decoder. It is one flat ASAP7 hard macro at 850 MHz with
 five SRAM macros. The design is given in the Chegutu-ITD specification and
 its ports and registers in the Chegutu-ITD interface, both in `doc/`.
 
-![placed layout](doc/images/itd_placed.png)
+![routed layout](doc/images/itd_routed.png)
 
-The picture is the placed database of run G of 2026-12-24-regfile, on the
-frozen RTL (commit 5e600eb, `EQ_TAPS` 4), before the clock tree.
+The picture is the routed database of run J of 2026-12-24-first-pass (flow
+of commit ffc4de1, frozen RTL of commit 5e600eb, `EQ_TAPS` 4), without the
+power grid. `doc/images/itd_placed.png` is the placed database of run G of
+2026-12-24-regfile.
 
 ## Status
 
 The block is **not signed off**. The RTL is frozen at commit 5e600eb and the
 outline is fixed from its synthesis (die 238.14 x 119.07 um, core
-235.98 x 116.91 um). The bench, coverage and mutants pass on the RTL, and the
-flow reaches global routing with the clock tree built, setup and hold met on
-the flow's estimates and no overflow. Detailed routing stops in its first
-pass with DRT-0255 on pins of the register file, in every floorplan tried, so
-there is no routed database, GDS, hand-off view or whole sign-off run, and no
-`signoff/pending` list yet.
+235.98 x 116.91 um). Run J is the first routed database: detailed routing
+ended clean, and the whole sign-off run on it failed only `electrical`
+(slew over 0.2 ns on 50 pins at SS, 21 at TT and FF, in both modes). That
+item stands in `signoff/pending`, so the verdict with the list is
+SIGNOFF OPEN; the run itself printed SIGNOFF FAIL, since the list was
+written after it. Every figure below comes from that run unless its row
+names another.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func, after the tree (flow's estimate) | >= 0 | +0.4 ps after global-route repair | 2026-12-24-regfile, run G |
-| Hold at FF (flow's estimate) | >= 0 | met with the 15 ps margin | 2026-12-24-regfile, run G |
-| Global route overflow | 0 | 0 | 2026-12-24-regfile, run G |
-| Detailed routing | no violation | not complete: DRT-0255 on 4 register-file nets | 2026-12-24-regfile |
-| Placed standard cells | about 47,000 | 48,507 (46,955 synthesized) at EQ_TAPS 4 | 2026-12-24-taps, 2026-12-24-regfile |
+| Setup at SS / TT / FF, func (sign-off) | >= 0 | +12.7 / +161.3 / +246.1 ps | 2026-12-24-first-pass, run J |
+| Setup at SS / TT / FF, shift (sign-off) | >= 0 | +935.3 / +1,017.1 / +1,059.8 ps | 2026-12-24-first-pass, run J |
+| Hold at SS / TT / FF, both modes (sign-off) | >= 0 | +29.2 / +15.6 / +3.2 ps | 2026-12-24-first-pass, run J |
+| Slew (sign-off `electrical`) | <= 0.2 ns | **50 pins over at SS (worst 0.2715 ns), 21 at TT and FF** | 2026-12-24-first-pass, run J |
+| Detailed routing | no violation | 0 | 2026-12-24-first-pass, run J |
+| DRC (kit deck, sampled windows) | 0 | 0 on 58 of 288 windows | 2026-12-24-first-pass, run J |
+| LVS (traced, no kit deck) | clean | 0 shorts, 0 of 55,994 nets open | 2026-12-24-first-pass, run J |
+| Static IR drop at SS | <= 2% per rail | VDD 1.17%, VSS 1.21% (from the M9 pins, no bump map) | 2026-12-24-first-pass, run J |
+| Placed instances | about 47,000 cells | 55,443 with tree, repair and taps (46,950 synthesized) | 2026-12-24-first-pass, run J |
+| Utilization | 54% at start | 60.5% placed (sign-off), 53.9% start | 2026-12-24-first-pass, run J |
 | Load cycles | <= 2,800 | 2,390 | bench `workload` |
 | Pass cycles | <= 9,600 | 9,474 | bench `workload` |
 | Four instances at two passes | >= 1,400 Mb/s | 1,468 Mb/s | bench `workload` |
 | Timing-loop latency | <= 12 cycles | 12 (bit-exact with the model) | bench, all runs |
 | First-pass lock at working noise (review R1) | held | 8 of 8 seeds (slicer 4 of 8) | model tests, 2026-12-24-taps |
-| Coverage (lines, branches) | >= 90% each | 100%, 99.7% | 2026-12-24-taps |
-| Mutants (all, control) | >= 26 of 30, >= 14 of 20 | 28 of 30, 18 of 20 | 2026-12-24-taps |
-| Vt mix (SLVT <= 28%, RVT >= 35%) | both | SLVT 22.9%, RVT 65.4% (global route, own script) | 2026-12-24-regfile, run G |
-| Static IR drop | <= 2% per rail | not measured | |
-| DRC, LVS | clean | not run | |
-| Sign-off (`signoff run signoff/itd.toml`) | SIGNOFF PASS | not run whole | |
+| Coverage (lines, branches) | >= 90% each | 100%, 99.7% | 2026-12-24-first-pass, run J |
+| Mutants (all, control) | >= 26 of 30, >= 14 of 20 | 28 of 30, 18 of 20 | 2026-12-24-first-pass, run J |
+| Vt mix (SLVT <= 28%, RVT >= 35%) | both | SLVT 21.9%, RVT 66.7% of 55,305 cells (own script, routed) | 2026-12-24-first-pass, run J |
+| Scan shift simulation of the final netlist | every chain flushes | 8 chains, 11,555 bits (own script) | 2026-12-24-first-pass, run J |
+| Sign-off (`signoff run signoff/itd.toml`) | SIGNOFF PASS | FAIL on `electrical` only (27 checks passed) | 2026-12-24-first-pass, run J |
 
 Figures come from the runs named in `runs/`, each on the commit that its
 record gives. Timing figures before detailed routing are the flow's own,
@@ -53,18 +60,20 @@ on estimated parasitics, and the SRAM figures rest on typical-only models.
 
 Closed: specification, reference model and generated cases, RTL of every
 unit with the first-pass search of review case R1, RTL freeze and the
-outline, macro models, floorplan, pins, power grid, scan swap and stitching,
-clock tree with the macro and pass-through stage clocks set against the
-register mean, constraints for `func` and `shift`, placement and global
-routing, coverage in CI, and `signoff run --early` on the placed database.
+outline, macro models, floorplan with every macro's M4 pins on M4 tracks,
+pins, power grid, scan swap and stitching, clock tree with the macro and
+pass-through stage clocks set against the register mean, constraints for
+`func` and `shift`, placement, global and detailed routing, GDS, the
+hand-off views (`make views`), coverage in CI, `signoff run --early` on the
+placed database, and a whole sign-off run with the project's own scripts
+(2026-12-24-first-pass).
 
-Open: detailed routing (DRT-0255 at the register file's pin edge, cause not
-found; see the record 2026-12-24-regfile for what was ruled out), and after
-it GDS, the hand-off views (`make views` is written but has not run), the
-whole sign-off run with its `signoff/pending` list, IR drop, the scan shift
-simulation of the final netlist, and the open rows of the design review
-table in `doc/`. The setup margin of the search readout in the timing loop
-is under 1 ps on the flow's estimates.
+Open: slew on the pass-through, scan-enable and search nets (the
+`signoff/pending` row; run K repeats the flow with a 30% slew margin on
+repair), hold at FF with 3.2 ps to spare, setup at SS with 12.7 ps, IR drop
+measured from the M9 pins rather than from a bump map, DRC judged on sampled
+windows only, four surviving mutants without a better test, and the open
+rows of the design review table in `doc/`.
 
 ## Tools
 
