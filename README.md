@@ -72,8 +72,18 @@ Open: slew on the pass-through, scan-enable and search nets (the
 `signoff/pending` row; run K repeats the flow with a 30% slew margin on
 repair), hold at FF with 3.2 ps to spare, setup at SS with 12.7 ps, IR drop
 measured from the M9 pins rather than from a bump map, DRC judged on sampled
-windows only, four surviving mutants without a better test, and the open
-rows of the design review table in `doc/`.
+windows only, and the open rows of the design review table in `doc/`.
+
+Four mutants survive the sign-off's draw (13, 18, 90 and 105 of
+2026-12-24-first-pass) and have no better test. Reading the RTL, and
+property runs that are not in the repository, found none of them visible at
+the ports: 13 differs only for command code 0, which the register file
+rejects unless `apb_pwdata` changes between the setup and access phases
+(not allowed by APB4), 18 and 90 only while the macro ignores the changed
+pin, and 105 only before a pass start clears the prior buffer. The same
+reading found a weakness: a master that does change `apb_pwdata` to 0
+between the two phases gets a command that starts neither a load nor a
+pass, and `busy` then stays high until `rst_n`.
 
 ## Tools
 
