@@ -104,6 +104,10 @@ export ITD_MACRO_HALO_UM          = $(MACRO_ROWS_HALO_X)
 # Hold is repaired with 15 ps to spare at the fast corner, because the flow times
 # estimated wires and sign-off times extracted ones.
 export HOLD_SLACK_MARGIN  = 15
+# Slew is repaired to 70% of the limit, because the extracted wires of the
+# pass-through bus and the scan enables were up to 36% slower than the flow's
+# estimate (run J: 50 pins over at sign-off, run K with the margin: none).
+export SLEW_MARGIN        = 30
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100
 

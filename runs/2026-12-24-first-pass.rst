@@ -1,12 +1,15 @@
 2026-12-24-first-pass: macro pins on tracks, first routed database and whole sign-off run
 =========================================================================================
 
-Runs I and J, on the frozen RTL (commit 5e600eb, ``EQ_TAPS`` 4) and the flow of
+Runs I, J and K, on the frozen RTL (commit 5e600eb, ``EQ_TAPS`` 4) and the flow of
 commits f454895 and ffc4de1, eight threads. Run J is the first routed database
 of the block: detailed routing ended with no violation, and the whole sign-off
 run on it (``signoff run signoff/itd.toml --record``, commit ffc4de1 for the
 flow, the project's own scripts on the same database) failed only
-``electrical``, on clock-pin and data-pin slew.
+``electrical``, on data-pin slew. Run K repeated the flow from the resized
+placement with a 30% slew margin on repair; its whole sign-off run failed only
+``clocks``, on one clock pin at 62.2 ps against 60 at TT, which stands in
+``signoff/pending``.
 
 Register-file pins (DRT-0255)
 -----------------------------
@@ -153,3 +156,62 @@ The project's own scripts on the same database:
   with exactly those two items.
 
 ``runs/signoff.csv`` holds the figures that ``--record`` wrote for this run.
+
+Run K
+-----
+
+Run J's flow from ``3_4_place_resized`` on, with ``SLEW_MARGIN=30`` on make's
+command line (committed to ``flow/config.mk`` after the run), eight threads, 4,789 s. Repair
+at global route ended at WNS +4.0 ps and met the 15 ps hold margin with 470
+hold buffers (RSZ-0032). Detailed routing went 15,456, 2,227, 1,486, 207, 124,
+47, 47 and 0 violations.
+
+Sign-off run K, on commit 07dbd82 with ``signoff/pending`` removed (its
+electrical row had nothing left under it)::
+
+    fail slew/func/TT: 62.176 ps (at most 60), u_apb_regs/apb_prdata[16]$_SDFF_PP0_/CLK; 1 of 8957 pins over
+    fail slew/shift/TT: 62.176 ps (at most 60), u_apb_regs/apb_prdata[16]$_SDFF_PP0_/CLK; 1 of 8957 pins over
+    SIGNOFF FAIL itd (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``electrical`` passed 13 of 13. The clock-pin item is on the ``pclk`` tree,
+which ``cts_post.tcl`` sizes against the flow's limit at the slow corner only.
+Both rows stand in ``signoff/pending``; with them the verdict is SIGNOFF OPEN.
+
+=========================  ==========  =========  =========
+Mode, corner               Setup (ps)  Hold (ps)  TNS (ps)
+=========================  ==========  =========  =========
+func SS                    +7.0        +24.8      0
+func TT                    +171.5      +14.8      0
+func FF                    +253.0      +8.4       0
+shift SS                   +939.5      +24.8      0
+shift TT                   +1,019.8    +14.8      0
+shift FF                   +1,064.2    +8.4       0
+=========================  ==========  =========  =========
+
+The worst setup path at SS is now the search readout into the loop filter
+(``u_search/quarter[2]`` to ``u_loop/proportional[7]``), 7.0 ps.
+
+======================================  =====================  =====================
+Figure (sign-off unless named)          Run J                  Run K
+======================================  =====================  =====================
+``electrical`` slew, pins over at SS    50                     0
+``clocks`` slew, pins over at TT        0                      1 (62.2 ps)
+placed instances                        55,443                 55,032
+standard-cell area (um2)                7,880.3                7,877.4
+utilization                             60.5%                  60.5%
+IR drop VDD / VSS                       1.17% / 1.21%          1.17% / 1.21%
+power (mW)                              46.07                  46.20
+skew at port registers, clk, SS         not read               32.9 ps (limit 58.8)
+DRC (58 of 288 windows) / LVS opens     0 / 0 of 55,994        0 / 0 of 55,569
+Vt mix (own script): SLVT, RVT          21.9%, 66.7%           22.6%, 65.6%
+scan shift simulation (own script)      PASS, 8 chains         PASS, 8 chains
+======================================  =====================  =====================
+
+The flow's own static analysis in its final report (OpenROAD PSM, without
+the workload's activity or the fixed macro powers) printed 2.41% on VDD and
+17.1 mV on VSS for run K, above the limit; sign-off's analysis, which is the
+judge, gave 1.17% and 1.21%. The two were not reconciled.
+
+Open after run K: the two clock-pin rows, a rebuild of run K from the
+committed configuration (not run), and the thin margins (setup 7.0 ps at SS,
+hold 8.4 ps at FF).

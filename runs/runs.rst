@@ -119,3 +119,13 @@ without taps and fill.
      - 0 (router); 0 (deck, 58 of 288 windows)
      - 55,443 placed
      - 7,880.3
+   * - 2026-12-24-first-pass (run K)
+     - ffc4de1 with SLEW_MARGIN 30
+     - GDS and a whole sign-off run: FAIL on ``clocks`` (one clock pin at TT) only
+     - +7.0 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0 (router); 0 (deck, 58 of 288 windows)
+     - 55,032 placed
+     - 7,877.4
