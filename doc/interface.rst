@@ -94,9 +94,11 @@ returns 0. ``apb_pready`` is always high, so every access takes two
 ``pclk`` cycles. ``apb_pprot`` is ignored. A write with a byte strobe low
 leaves that byte unchanged. As APB4 requires, the address, direction, write
 data and strobes must hold their setup-phase values through the access
-phase. The block does not check this. A CMD write whose data changes from a
-valid command to 0 between the phases starts nothing, yet BUSY stays set
-until ``rst_n``.
+phase. The block does not check this, but a CMD write is checked, answered
+and issued entirely from its setup phase, so a master that changes the data
+before the access phase gets the command that it set up, or its rejection.
+Writes to other registers are checked in the setup phase and take the
+address, strobes and data of the access phase.
 
 ========  ============  ======  ===========  ================================================
 Offset    Name          Access  Reset        Fields
@@ -208,6 +210,7 @@ prior read that would reach an unwritten row            the pass waits, never re
 prior beats written ahead of the pass's reads           taken at one beat a cycle into the row buffer, never more than the pass needs
 command or configuration write during a pass            rejected with apb_pslverr, no effect
 command write in the cycle the result returns           rejected, because STATUS.BUSY is still set in that cycle
+CMD data changed between the setup and access phases    the setup phase's command is checked, answered and issued
 push and pop of the extrinsic FIFO in one cycle         both happen, the count is unchanged
 ext_ready low in any cycle of a window                  the beat is held, advance falls once the FIFO is nearly full, no LLR is lost or repeated
 sample beat and the last beat of a LOAD                 beats past LOAD_BEATS are not taken

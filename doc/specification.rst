@@ -44,6 +44,8 @@ soft symbol                5        signed, 8 per unit (table below)
 target value ``d``         7        signed, same scale as ``z``
 timing error ``e``         16       signed
 frequency ``f``            16       signed, 2^-16 sample per bit
+frequency accumulator      31       signed, 2^-31 sample per bit
+``F``
 phase                      15.16    unsigned, sample index and fraction
 branch metric              5        unsigned, 0 to 31
 state metric               8        unsigned, modulo 256
@@ -71,29 +73,38 @@ Pass front end
 --------------
 
 A pass of ``N`` windows (1 to 144) detects ``K = 64N`` bits. The front end
-computes one interpolated sample per reader at each step ``n = 0 .. K + 2``,
-and the equalizer output of bit ``k`` at step ``k + 2``. The last step only
-brings ``z_K``, which serves as the look-ahead sample of bit ``K - 1`` in the
-timing error detector and is not passed to the detector.
+computes one interpolated sample per reader at each step ``n = -1 .. K + 2``,
+and the equalizer output of bit ``k`` at step ``k + 2``. Step -1 only brings
+``y_(-1)``, which the last tap of ``z_0`` needs. The last step only brings
+``z_K``, which serves as the look-ahead sample of bit ``K - 1`` in the timing
+error detector and is not passed to the detector.
 
 Phase
 ~~~~~
 
 The phase at step ``n`` is ``theta_n = P_n + mu_n / 65536`` with integer
-pointer ``P_n`` (15 bits) and fraction ``mu_n`` (16 bits). At the start of a
-pass ``P_0`` and ``mu_0`` are PHASE_INIT's integer and fraction fields and
-``f_0`` is FREQ_INIT. For ``n >= 0``::
+pointer ``P_n`` (15 bits) and fraction ``mu_n`` (16 bits). A pass starts at
+step -1, one sample before PHASE_INIT: ``P_(-1)`` is PHASE_INIT's integer
+field less one, ``mu_(-1)`` its fraction field, ``f_(-1) = 0`` and the
+frequency accumulator ``F_(-1)`` is FREQ_INIT times ``2^15``. For
+``n >= -1``::
 
     e_in   = e_(n-11)            (zero when n - 11 < 1)
     p_n    = rhu(16 * e_in, KP)
-    i_n    = rhu(e_in, KI)
     step_n = clamp(65536 + f_n + p_n, 0, 131072)
     theta_(n+1) = theta_n + step_n / 65536
-    f_(n+1) = sat_16(f_n + i_n)
+    F_(n+1) = sat_31(F_n + e_in * 2^(15 - KI))
+    f_(n+1) = sat_16(rhu(F_(n+1), 15))
 
-``KP`` and ``KI`` are the LOOP_GAIN fields (0 to 15). The integer advance of
+``KP`` and ``KI`` are the LOOP_GAIN fields (0 to 15). Step -1 has no error
+and ``f_(-1)`` is zero, so it advances by exactly one sample, and step 0 is
+at PHASE_INIT with ``f_0`` equal to FREQ_INIT. The integral term enters the
+accumulator exactly, 15 bits below the LSB of ``f``, so an error smaller than
+``2^KI`` still moves the frequency over many steps. The integer advance of
 the pointer, ``P_(n+1) - P_n``, is 0, 1 or 2. FREQ_LAST reports ``f`` after
-the last step of the pass.
+the last step of the pass. The phase and the accumulator are separate
+one-cycle register loops, and ``f`` is registered, so the rounding of ``F``
+adds nothing to the phase loop.
 
 Interpolator
 ~~~~~~~~~~~~
@@ -136,7 +147,9 @@ so taps 0 and 1 are pre-cursor taps for every ``T``::
 
     z_k = sat_8(rhu(sum over j = 0 .. T-1 of (gA[j] yA_(k+2-j) + gB[j] yB_(k+2-j)), 6))
 
-with ``y_n = 0`` for ``n < 0``.
+with ``y_n = 0`` for ``n < -1``. At the design's four taps every sample that
+``z_0`` uses is interpolated. At five taps and more, the taps of ``z_0`` and
+``z_1`` that reach before step -1 read zero.
 
 Timing error detector
 ~~~~~~~~~~~~~~~~~~~~~
@@ -314,8 +327,9 @@ never stalls after its first prior row.
 A pass of ``N`` windows takes ``64N`` steps to bring in its windows, three
 slots of detector latency (192 cycles), half a slot to send the last window
 (32 cycles) and the pipeline fill of the front end and the detector. The
-front end's look-ahead step overlaps the detector latency and adds no cycle.
-For ``N = 144`` this is about 9,470 cycles against the budget of 9,600. A
+front end's look-ahead step overlaps the detector latency and adds no cycle,
+and step -1 adds one. For ``N = 144`` this is about 9,475 cycles against the
+budget of 9,600. A
 load of ``B`` beats takes ``B`` cycles plus the row write and the handshake, so a
 codeword of 9,216 bits with 1% frequency margin (2,330 beats) loads in about
 2,340 cycles against the budget of 2,800. Four instances at one load and two

@@ -57,12 +57,20 @@ CASES = [
          kp=15, ki=15, priors="none"),
     Case("fullload", seed=109, windows=144, beats=2560, offset=0.12, phase_init=2.0,
          phase_error=0.02, passes=1, priors="none"),
+    Case("clean", seed=110, windows=144, beats=2320, offset=0.001, phase_init=2.1,
+         freq_error=0.001, kp=3, ki=10, noise=0.0, passes=1, priors="none"),
+    Case("precursor", seed=114, windows=2, beats=36, offset=0.0005, phase_init=2.6,
+         phase_error=0.02, equalizer="lasttap"),
 ]
 
 
 # coefficients at both ends of their range, so that z saturates about half the time
 FULLSCALE_EQ_A = (-128, 127, 40, -20, 10, -5, 3, -2, 1, -1)
 FULLSCALE_EQ_B = (20, -30, 60, -128, 127, 10, -6, 4, -2, 1)
+
+
+# a last tap large enough that y(-1) moves z(0) by most of a level
+LASTTAP_GAIN = -16
 
 
 def fullscale_samples(count, rng):
@@ -83,6 +91,8 @@ def make_samples(case, bits, rng):
 def make_config(case, taps, equalizer):
     if case.equalizer == "fullscale":
         equalizer = (FULLSCALE_EQ_A[:taps], FULLSCALE_EQ_B[:taps])
+    if case.equalizer == "lasttap":
+        equalizer = tuple(list(gains[:-1]) + [LASTTAP_GAIN] for gains in equalizer)
     phase = int(np.floor(case.phase_init * 65536 + 0.5))
     return model.Config(
         taps=taps,

@@ -20,6 +20,9 @@ REG_EQ_B = 0x140
 
 LOOP_GAIN_RESET = (4, 11)
 
+# fraction bits of the frequency accumulator below the LSB of f
+FREQ_FRACTION = 15
+
 
 # arithmetic helpers
 
@@ -312,8 +315,8 @@ def front_end(memory, config, priors=None, phase_override=None, slicer=False, co
     bits = WINDOW * config.windows
     taps = config.taps
     latency = 10 if slicer else 11
-    y_a = []
-    y_b = []
+    y_a = {}
+    y_b = {}
     z = []
     target = []
     error = []
@@ -324,22 +327,26 @@ def front_end(memory, config, priors=None, phase_override=None, slicer=False, co
     pointer_trace = []
     fraction_trace = []
     freq_trace = []
-    phase = (config.pointer_init << 16) | config.fraction_init
-    freq = config.freq_init
+    # Step -1 interpolates y(-1) for the equalizer of bit 0. It starts one sample
+    # before PHASE_INIT with f at zero, so that step 0 lands on PHASE_INIT.
+    phase = (config.pointer_init << 16) + config.fraction_init - 65536
+    freq = 0
+    accumulator = config.freq_init << FREQ_FRACTION
 
-    for n in range(bits + 3):
+    for n in range(-1, bits + 3):
         pointer = phase >> 16
         fraction = phase & 0xFFFF
         if phase_override is not None:
             pointer, fraction = phase_override(n)
-        assert 0 <= pointer < (1 << 15)
-        pointer_trace.append(pointer)
-        fraction_trace.append(fraction)
-        freq_trace.append(freq)
+        assert -1 <= pointer < (1 << 15)
+        if n >= 0:
+            pointer_trace.append(pointer)
+            fraction_trace.append(fraction)
+            freq_trace.append(freq)
 
         # interpolation of step n
-        y_a.append(interpolate(memory, 0, pointer, fraction))
-        y_b.append(interpolate(memory, 1, pointer, fraction))
+        y_a[n] = interpolate(memory, 0, pointer, fraction)
+        y_b[n] = interpolate(memory, 1, pointer, fraction)
 
         # equalizer output of bit k = n - 2, cursor at tap 2, and the search step
         # z(K) only serves as the look-ahead sample of bit K - 1
@@ -348,7 +355,7 @@ def front_end(memory, config, priors=None, phase_override=None, slicer=False, co
             total = 0
             for j in range(taps):
                 m = k + 2 - j
-                if m >= 0:
+                if m >= -1:
                     total += config.eq_a[j] * y_a[m] + config.eq_b[j] * y_b[m]
             z.append(sat(rhu(total, 6), 8))
             if priors is None and not slicer and k < bits:
@@ -375,12 +382,14 @@ def front_end(memory, config, priors=None, phase_override=None, slicer=False, co
             error.append(e)
 
         # loop filter and phase update: e(k) first moves the phase of step k + 12
+        # the integral path adds e_in exactly to the accumulator, whose top 16 bits
+        # with their rounding bit give the frequency of the next step
         e_in = error[n - latency] if n - latency >= 1 else 0
         proportional = rhu(16 * e_in, config.kp)
-        integral = rhu(e_in, config.ki)
         step = clamp(65536 + freq + proportional, 0, 131072)
         phase += step
-        freq = sat(freq + integral, 16)
+        accumulator = sat(accumulator + (e_in << (FREQ_FRACTION - config.ki)), 16 + FREQ_FRACTION)
+        freq = sat(rhu(accumulator, FREQ_FRACTION), 16)
 
     return FrontEnd(z[:bits], target, error, pointer_trace, fraction_trace, freq_trace, freq)
 

@@ -129,25 +129,32 @@ module itd_apb_regs #(
 
   // The response is taken in the setup phase, so that prdata and pslverr come
   // from flops. The write itself happens at the end of the access phase.
+  // A command is decided and its code captured from the same setup-phase sample, so that
+  // a master that changes apb_pwdata before the access phase cannot issue an unchecked code.
   wire setup = apb_psel & ~apb_penable;
   reg  write_allowed;
+  reg  issue_allowed;
+  reg  [1:0] setup_code;
 
   always @(posedge pclk) begin
     if (setup) begin
       apb_prdata <= (mapped & ~apb_pwrite) ? read_value : 32'd0;
       apb_pslverr <= access_error;
       write_allowed <= apb_pwrite & ~access_error;
+      issue_allowed <= apb_pwrite & sel_cmd & apb_pstrb[0] & ~access_error;
+      setup_code <= code;
     end else begin
       apb_prdata <= 32'd0;
       apb_pslverr <= 1'b0;
       write_allowed <= 1'b0;
+      issue_allowed <= 1'b0;
     end
   end
 
   wire write = apb_psel & apb_penable & write_allowed;
 
-  assign issue = write & sel_cmd & apb_pstrb[0];
-  assign issue_code = code;
+  assign issue = apb_psel & apb_penable & issue_allowed;
+  assign issue_code = setup_code;
 
   // configuration registers, one gated byte each
   itd_apb_byte #(.WIDTH(8), .RESET_VALUE(0)) u_load_beats_0 (

@@ -38,7 +38,8 @@ module itd_sample_fetch (
   reg [2:0] state;
 
   // Row holds sample P-1 of the last fetched step at offset in the current row.
-  // At the start, offset = P0 + 39 and row = -1, and 40 is taken off until offset is below 40.
+  // Step -1 has P = P0 - 1, so at the start offset = P0 + 38 and row = -1, and 40 is taken off
+  // until offset is below 40.
   reg [8:0] offset;
   reg [7:0] row;
   reg       read_pending;
@@ -57,7 +58,7 @@ module itd_sample_fetch (
     end else if (pass_start) begin
       state <= DIVIDE;
       mem_read <= 1'b0;
-      offset <= {1'b0, pointer_init} + 9'd39;
+      offset <= {1'b0, pointer_init} + 9'd38;
       row <= 8'hff;
     end else begin
       mem_read <= 1'b0;
@@ -186,6 +187,7 @@ module itd_sample_fetch (
 
   // Sample P-1+j is outside the load when P-1+j >= 4B. With P = 4q + r and t = r + j,
   // that is q > B for t = 0, q >= B for t = 1 .. 4 and q >= B-1 for t = 5, 6.
+  // Step -1 with P0 = 0 has P = -1, all ones here, where x[-2] and x[-1] read zero.
   reg [11:0] limit_low;
 
   always @(posedge clk) begin
@@ -215,13 +217,20 @@ module itd_sample_fetch (
     end
   end
 
+  wire before_start = pointer == 15'h7fff;
+  wire no_load = loaded_beats == 12'd0;
+
   always @(*) begin
-    case (pointer[1:0])
-      2'd0: zero = {beyond, beyond, beyond, beyond_high | (pointer == 15'd0)};
-      2'd1: zero = {beyond, beyond, beyond, beyond};
-      2'd2: zero = {beyond_low, beyond, beyond, beyond};
-      default: zero = {beyond_low, beyond_low, beyond, beyond};
-    endcase
+    if (before_start) begin
+      zero = {no_load, no_load, 2'b11};
+    end else begin
+      case (pointer[1:0])
+        2'd0: zero = {beyond, beyond, beyond, beyond_high | (pointer == 15'd0)};
+        2'd1: zero = {beyond, beyond, beyond, beyond};
+        2'd2: zero = {beyond_low, beyond, beyond, beyond};
+        default: zero = {beyond_low, beyond_low, beyond, beyond};
+      endcase
+    end
   end
 
   always @(posedge pipe_clk) begin

@@ -28,13 +28,14 @@ module itd_timing_loop (
 );
 
   // step count
-  // Step n is in the phase register. Steps run from 0 to 64N + 2, and bit k = n - 2 belongs to
-  // step n. The last step only brings z(K), the look-ahead sample of the search.
+  // The count is n + 1 for step n in the phase register. Steps run from -1 to 64N + 2, and bit
+  // k = n - 2 belongs to step n. Step -1 only brings y(-1) and the last step only brings z(K),
+  // the look-ahead sample of the search.
   reg  [13:0] step;
   reg         steps_done;
   reg         bits_started;
 
-  wire [13:0] last_step = {pass_windows, 6'd2};
+  wire [13:0] last_step = {pass_windows, 6'd3};
   wire        final_step = step == last_step;
 
   assign step_valid = fetch_ready & ~steps_done;
@@ -54,7 +55,7 @@ module itd_timing_loop (
       if (final_step) begin
         steps_done <= 1'b1;
       end
-      if (step == 14'd1) begin
+      if (step == 14'd2) begin
         bits_started <= 1'b1;
       end
     end
@@ -163,35 +164,34 @@ module itd_timing_loop (
   );
 
   // loop filter
-  // The rounding bit of each shift is kept apart and enters the phase stage as a carry,
-  // so this stage holds the error select and the shifters. Both errors are zero in a
-  // cycle without a bit in stage 8, so the filter registers need no clear of their own.
+  // The rounding bit of the proportional shift is kept apart and enters the phase stage as a
+  // carry, so this stage holds the error select and the shifters. The integral term is exact,
+  // the error moved up by 15 - KI into the 15 fraction bits of the frequency accumulator.
+  // Both errors are zero in a cycle without a bit in stage 8, so the filter registers need no
+  // clear of their own.
   wire signed [15:0] error = pass_priors ? error_soft : error_search;
   wire signed [19:0] error_scaled = {error, 4'd0};
   wire signed [19:0] proportional_next = error_scaled >>> cfg_kp;
-  wire signed [15:0] integral_next = error >>> cfg_ki;
+  wire signed [30:0] error_wide = {{15{error[15]}}, error};
+  wire signed [30:0] integral_next = error_wide <<< (~cfg_ki);
   wire proportional_round_next = (cfg_kp != 4'd0) & error_scaled[cfg_kp - 4'd1];
-  wire integral_round_next = (cfg_ki != 4'd0) & error[cfg_ki - 4'd1];
 
   reg signed [18:0] proportional;
-  reg signed [15:0] integral;
+  reg signed [30:0] integral;
   reg               proportional_round;
-  reg               integral_round;
 
   always @(posedge clk) begin
     proportional <= proportional_next[18:0];
     integral <= integral_next;
     proportional_round <= proportional_round_next;
-    integral_round <= integral_round_next;
   end
 
-  // phase accumulator and frequency
+  // phase accumulator
   // Both ends of the step clamp are decided from the signs of two sums beside the fraction adder,
   // so the fraction loop holds one adder and a select.
   reg signed [15:0] freq;
 
   wire signed [1:0]  proportional_carry = {1'b0, proportional_round};
-  wire signed [1:0]  integral_carry = {1'b0, integral_round};
   wire signed [20:0] below_zero = 21'sd65536 + freq + proportional + proportional_carry;
   wire signed [20:0] above_two = freq + proportional + proportional_carry - 21'sd65537;
   wire               step_low = below_zero[20];
@@ -217,15 +217,13 @@ module itd_timing_loop (
   wire [14:0] pointer_1 = pointer + 15'd1;
   wire [14:0] pointer_2 = pointer + 15'd2;
 
-  wire signed [16:0] freq_sum = freq + integral + integral_carry;
-  wire               freq_over = freq_sum[16] ^ freq_sum[15];
-
+  // Step -1 starts one sample before PHASE_INIT with freq at zero, and its error terms are
+  // zero, so it moves the pointer by exactly one sample onto PHASE_INIT.
   always @(posedge clk) begin
     if (pass_start) begin
-      pointer <= {7'd0, cfg_phase_init[23:16]};
+      pointer <= {7'd0, cfg_phase_init[23:16]} - 15'd1;
       fraction <= cfg_phase_init[15:0];
       carry <= 2'd0;
-      freq <= cfg_freq_init;
     end else if (step_advance) begin
       if (carry_next[1]) begin
         pointer <= pointer_2;
@@ -234,11 +232,27 @@ module itd_timing_loop (
       end
       fraction <= fraction_next;
       carry <= carry_next;
-      if (freq_over) begin
-        freq <= {freq_sum[16], {15{~freq_sum[16]}}};
-      end else begin
-        freq <= freq_sum[15:0];
-      end
+    end
+  end
+
+  // frequency
+  // The accumulator keeps 15 bits below the LSB of freq and saturates at 31 bits. freq is its
+  // top 16 bits rounded half up, in a register of its own, so the fraction loop sees no rounding.
+  reg signed [30:0] accumulator;
+
+  wire signed [31:0] accumulator_sum = accumulator + integral;
+  wire               accumulator_over = accumulator_sum[31] ^ accumulator_sum[30];
+  wire signed [30:0] accumulator_next = accumulator_over ? {accumulator_sum[31], {30{~accumulator_sum[31]}}} : accumulator_sum[30:0];
+  wire               freq_top = accumulator_next[30:15] == 16'h7fff;
+  wire        [15:0] freq_next = freq_top ? 16'h7fff : accumulator_next[30:15] + {15'd0, accumulator_next[14]};
+
+  always @(posedge clk) begin
+    if (pass_start) begin
+      accumulator <= {cfg_freq_init, 15'd0};
+      freq <= 16'sd0;
+    end else if (step_advance) begin
+      accumulator <= accumulator_next;
+      freq <= freq_next;
     end
   end
 

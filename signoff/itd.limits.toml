@@ -89,3 +89,10 @@ max = 9600
 figure = "four_instance_mbps"
 value = "4 * 9216 * 850 / (bench_load_cycles + 2 * bench_pass_cycles)"
 min = 1400
+
+# outline fixed at rtl freeze: die 238.14 x 119.07 um, 2:1, from the frozen rtl's
+# synthesized cell area and the macro area at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 28354
+max = 28357

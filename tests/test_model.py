@@ -150,7 +150,7 @@ def test_loop_locks_onto_a_frequency_offset():
     assert abs(front.freq_last - offset * 65536) < 20
 
 
-def worst_phase_error(seed, slicer, taps):
+def first_pass_lock(seed, slicer, taps):
     # 0.1% frequency offset with FREQ_INIT 50 ppm short of it, at working noise and the reset gains
     start = 2.1
     offset = 0.001
@@ -170,17 +170,77 @@ def worst_phase_error(seed, slicer, taps):
     front = model.front_end(memory, config, slicer=slicer)
     theta = np.array(front.pointer) + np.array(front.fraction) / 65536
     error = theta - (start + np.arange(len(theta)) * (1 + offset))
-    return np.abs(error[:len(bits)]).max()
+    # mean f over the second half of the codeword, against the offset of 65.5 LSB
+    settled = np.mean(front.freq[len(bits) // 2:len(bits)])
+    return np.abs(error[:len(bits)]).max(), settled - offset * 65536
 
 
 def test_first_pass_holds_lock_with_the_search():
     # lock is held while the phase error stays under 0.5 UI over the whole codeword
     seeds = range(200, 208)
     taps = design_taps()
-    search = [worst_phase_error(seed, False, taps) for seed in seeds]
-    slicer = [worst_phase_error(seed, True, taps) for seed in seeds]
-    assert max(search) < 0.5, f"search lost lock: {search}"
-    assert max(slicer) >= 0.5, f"the slicer held every seed: {slicer}"
+    search = [first_pass_lock(seed, False, taps) for seed in seeds]
+    slicer = [first_pass_lock(seed, True, taps) for seed in seeds]
+    assert max(e for e, _ in search) < 0.5, f"search lost lock: {search}"
+    assert max(e for e, _ in slicer) >= 0.5, f"the slicer held every seed: {slicer}"
+
+
+def test_first_pass_frequency_converges_at_working_noise():
+    # FREQ_INIT starts 3.3 LSB short, and the integral path must close the gap at KI 11
+    taps = design_taps()
+    for seed in range(200, 208):
+        _, gap = first_pass_lock(seed, False, taps)
+        assert abs(gap) < 2.0, f"seed {seed}: mean f {gap:+.1f} LSB from the offset"
+
+
+def clean_case_pass():
+    case = next(c for c in gen_cases.CASES if c.name == "clean")
+    rng = np.random.default_rng(case.seed)
+    bits = rng.integers(0, 2, model.WINDOW * case.windows)
+    samples_a, samples_b = gen_cases.make_samples(case, bits, rng)
+    memory = model.SampleMemory()
+    memory.load(model.pack_sample_beats([int(v) for v in samples_a], [int(v) for v in samples_b]))
+    taps = design_taps()
+    config = gen_cases.make_config(case, taps, channel.design_equalizer(taps))
+    return case, config, model.front_end(memory, config)
+
+
+def test_integral_path_pulls_in_a_clean_channel():
+    # FREQ_INIT 0 against a 0.1% offset (65.5 LSB) with no noise: most errors lie where
+    # rhu(e, KI) is zero, so only an exact integral term moves f
+    case, config, front = clean_case_pass()
+    assert config.freq_init == 0
+    half = 1 << (config.ki - 1)
+    dead = sum(1 for e in front.error if -half <= e < half) / len(front.error)
+    assert dead > 0.75, f"only {dead:.0%} of the errors are below 2^(KI-1)"
+    assert abs(front.freq_last - case.offset * 65536) <= 4, f"FREQ_LAST {front.freq_last}"
+
+
+def test_bit_0_uses_the_sample_before_phase_init():
+    # z(0) takes y(-1) on the last tap, interpolated one sample before PHASE_INIT
+    case = next(c for c in gen_cases.CASES if c.name == "precursor")
+    rng = np.random.default_rng(case.seed)
+    bits = rng.integers(0, 2, model.WINDOW * case.windows)
+    samples_a, samples_b = gen_cases.make_samples(case, bits, rng)
+    memory = model.SampleMemory()
+    memory.load(model.pack_sample_beats([int(v) for v in samples_a], [int(v) for v in samples_b]))
+    taps = design_taps()
+    config = gen_cases.make_config(case, taps, channel.design_equalizer(taps))
+    assert config.pointer_init >= 2 and taps == 4
+    front = model.front_end(memory, config)
+    steps = [(config.pointer_init - 1, config.fraction_init)]
+    steps += list(zip(front.pointer[:3], front.fraction[:3]))
+    assert steps[1] == (config.pointer_init, config.fraction_init)
+    total = 0
+    for j in range(taps):
+        pointer, fraction = steps[3 - j]
+        for reader, gains in ((0, config.eq_a), (1, config.eq_b)):
+            total += gains[j] * model.interpolate(memory, reader, pointer, fraction)
+    assert front.z[0] == model.sat(model.rhu(total, 6), 8)
+    pointer, fraction = steps[0]
+    without = total - sum(gains[3] * model.interpolate(memory, reader, pointer, fraction)
+                          for reader, gains in ((0, config.eq_a), (1, config.eq_b)))
+    assert abs(front.z[0] - model.sat(model.rhu(without, 6), 8)) >= 8, "y(-1) hardly moves z(0)"
 
 
 def test_search_spread_bound_fires_on_a_wide_cost():
