@@ -28,7 +28,7 @@ Operation
      - serious
      - In a pass without priors the target values come from the search of R1, in place of the seven-level slicer first built.
      - bench run ``workload`` (0.1% frequency offset, pass 1 bit-exact, model bit errors printed)
-     - passed on the RTL; at ``EQ_TAPS`` 4 the model gives 1,308 pass-1 bit errors of 9,216 at working noise with the search (878 at 7 taps), against 2,634 with the slicer at 7 taps
+     - passed on the RTL; at ``EQ_TAPS`` 4 the model gives 1,312 pass-1 bit errors (1,308 before the fix of S1 and S2) of 9,216 at working noise with the search (878 at 7 taps), against 2,634 with the slicer at 7 taps
    * - O2
      - A centred 10-tap equalizer gives a loop of 13 or 14 cycles against the bound of 12, because the pre-cursor taps were left out of the count.
      - serious
@@ -186,10 +186,66 @@ A second reading of the plan against the requirements found two more cases.
      - serious
      - Built. The first pass takes its target values from an eight-state search on the detector's trellis that decides one step late (specification, Timing error detector), and the loop is 12 cycles in both passes. The reset value of KI stays at 11.
      - model test of first-pass lock (seeds 200 to 207 at working noise, 0.1% offset, 50 ppm residual, at the design's ``EQ_TAPS``, KP 4 and KI 11, with the slicer as the failing reference), bench run ``workload`` at working noise
-     - passed. Model test at 4 taps: the search holds 8 of 8 seeds (worst phase error 0.17 UI) and the slicer 4 of 8. Over seeds 200 to 223 the search holds 24 of 24 (worst 0.18 UI) and the slicer 12 of 24. Every bench run is bit-exact with the model, and the workload's pass 1 has 1,308 model bit errors of 9,216 (runs 2026-12-24-search and 2026-12-24-taps)
+     - passed. Model test at 4 taps, on the model of the S1 and S2 fix: the search holds 8 of 8 seeds (worst phase error 0.16 UI) and the slicer 4 of 8. Over seeds 200 to 223 the search holds 24 of 24 (worst 0.18 UI) and the slicer 15 of 24 (12 of 24 before the fix). Every bench run is bit-exact with the model, and the workload's pass 1 has 1,312 model bit errors of 9,216 (runs 2026-12-24-search, 2026-12-24-taps and 2026-12-25-closure)
    * - R2
      - Nothing tied prior beats to a pass, so priors sent while the PASS command was crossing were either lost (the pass then waits forever for row 0) or counted for the next codeword.
      - serious
      - ``pri_ready`` rises only in the cycle after the core accepts a PASS with priors, the written-row count is cleared at that acceptance, and exactly ``8N`` beats are taken.
      - every bench run fails a prior beat taken outside a pass with priors, unit bench of the prior buffer
      - passed on the RTL
+
+Review of the first-pass search
+-------------------------------
+
+The first-pass search of R1, the 12-cycle loop at its bound and the 4-tap
+equalizer came after the plan review and were read in the same way, against
+the requirements, the specification, the interface and this table, by a
+reviewer who had no part in them. Each case was then run on the design as it
+stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - ``i_n = rhu(e_in, KI)`` is zero for every error from ``-2^(KI-1)`` to ``2^(KI-1) - 1`` and the dropped bits never accumulate, so at KI 11 the frequency hardly moves and the loop is first order in practice. At KI 15 the integral path is dead for every error.
+     - serious
+     - Fixed. ``f`` is the top of a 31-bit accumulator with 15 bits below its LSB, the error enters it shifted up by ``15 - KI``, and ``f`` is rounded half up into a register of its own (specification, Phase). The loop count is unchanged.
+     - model tests of frequency pull-in (case ``clean``) and of convergence at working noise (seeds 200 to 207), bench run of case ``clean`` bit-exact
+     - fixed. Case ``clean``: FREQ_LAST 65 against an offset of 65.5, and -6 with the previous rule. At working noise the mean ``f`` over the second half of the pass lies within 2 LSB of the offset at 8 of 8 seeds, and was up to 3.6 LSB short with the previous rule. Both model tests fail on the previous model.
+   * - S2
+     - ``z_0`` takes ``y_(-1)`` on tap 3 as zero although the sample is stored, so with a last tap of -16 bit 0's cost, ``d_0``, ``e_1`` and its branch metrics are wrong once a pass.
+     - minor
+     - Fixed. A pass starts at step -1, one sample before PHASE_INIT, with no bit and no error, which costs one cycle a pass (specification, Phase and Equalizer).
+     - model test of ``z_0``, bench runs of case ``precursor`` (pointer 2, last tap -16) and of ``short1`` and ``partial`` (pointer 0, so step -1 reads samples -2 and -1 as zero)
+     - fixed. ``y_(-1)`` moves ``z_0`` of case ``precursor`` by 19 LSB. The model test fails on the previous model. Pass cycles 9,475.
+   * - F3
+     - A CMD write whose ``apb_pwdata`` changes between the setup and access phases, which APB4 forbids, could issue code 0 after the check of a valid code. The core started nothing and STATUS.BUSY stayed set until ``rst_n``.
+     - minor
+     - Fixed with S1. The check, the response and the issued code all come from the setup phase (interface, Registers).
+     - bench test of CMD writes whose data or strobes change between the phases
+     - see the run record of the closure
+
+The same reading found these to hold, and they were not run as cases of
+their own: the 12-cycle latency stage by stage, the look-ahead adding no
+cycle, the search metric wrap, the first bits and the end of codewords of 1
+to 144 windows, window boundaries, a pass with priors after one without,
+resets in mid-pass, register widths at the gain limits, stability of the
+proportional path at the reset gains and at KP 0, the frequency range, the
+cycle and throughput budgets, and the outline arithmetic. It did not judge
+the timing of the search readout or the bit-error cost of 4 taps.
+
+One premise of S1 did not hold in the model. In a clean channel at the reset
+gains (KP 4, KI 11), a 0.1% offset from FREQ_INIT 0 does not settle 0.14 UI
+off. The phase passes 0.3 UI within 800 bits and slips samples, with the
+previous rule and with the new one, because the proportional path alone does
+not hold that offset before the integral term catches up. Case ``clean``
+therefore runs at KP 3 and KI 10, where the new rule held lock at 7 of 8
+seeds over 144 windows and the previous one at none (run record
+2026-12-25-closure).

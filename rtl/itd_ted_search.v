@@ -143,8 +143,10 @@ module itd_ted_search (
 
   // error candidates
   // Every target is 16 q with q from -3 to 3, so a product is a shift of z or 3z, and
-  // candidate i is z(k) q(k-1) - z(k-1) (i - 3) in units of 16. The candidates are zero
-  // outside a readout, which keeps the valid gating off the path from the compares.
+  // candidate i is z(k) q(k-1) - z(k-1) (i - 3) in units of 16. The product z(k) q(k-1) is
+  // selected by the winner of bit k-1 and registered, so that the readout of bit k starts
+  // its subtraction from a register. The candidates are zero outside a readout, which keeps
+  // the valid gating off the path from the compares.
   function signed [10:0] times;
     input signed [7:0] sample;
     input signed [9:0] triple;
@@ -162,8 +164,8 @@ module itd_ted_search (
     end
   endfunction
 
-  reg  signed [2:0]  quarter;
-  wire signed [10:0] product = times(z_2, triple_2, quarter);
+  reg  signed [10:0] product;
+  wire signed [9:0]  triple_1 = 3 * z_1;
   wire signed [10:0] candidate [0:6];
 
   generate
@@ -172,9 +174,9 @@ module itd_ted_search (
     end
   endgenerate
 
-  // Each state selects its own target and candidate by its choice bit while the compares
-  // settle, so the winner drives only the last select.
-  wire signed [2:0]  state_quarter [0:7];
+  // Each state selects its own target product and candidate by its choice bit while the
+  // compares settle, so the winner drives only the last select.
+  wire signed [10:0] state_product [0:7];
   wire signed [10:0] state_error [0:7];
 
   generate
@@ -183,21 +185,21 @@ module itd_ted_search (
       localparam integer QUARTER_0 = (HIGH + 1) / 2;
       localparam integer QUARTER_1 = (HIGH - 1) / 2;
 
-      assign state_quarter[s] = choice[s] ? QUARTER_1 : QUARTER_0;
+      assign state_product[s] = choice[s] ? times(z_1, triple_1, QUARTER_1[2:0]) : times(z_1, triple_1, QUARTER_0[2:0]);
       assign state_error[s] = choice[s] ? candidate[QUARTER_1 + 3] : candidate[QUARTER_0 + 3];
     end
   endgenerate
 
-  reg signed [2:0]  quarter_next;
+  reg signed [10:0] product_next;
   reg signed [10:0] error_quarter;
 
   integer h;
 
   always @(*) begin
-    quarter_next = 3'sd0;
+    product_next = 11'sd0;
     error_quarter = 11'sd0;
     for (h = 0; h < 8; h = h + 1) begin
-      quarter_next = quarter_next | ({3{win[h]}} & state_quarter[h]);
+      product_next = product_next | ({11{win[h]}} & state_product[h]);
       error_quarter = error_quarter | ({11{win[h]}} & state_error[h]);
     end
   end
@@ -209,11 +211,11 @@ module itd_ted_search (
     if (readout_valid) begin
       z_3 <= z_2;
       triple_3 <= triple_2;
-      quarter <= quarter_next;
+      product <= product_next;
     end else begin
       z_3 <= 8'sd0;
       triple_3 <= 10'sd0;
-      quarter <= 3'sd0;
+      product <= 11'sd0;
     end
   end
 

@@ -165,25 +165,22 @@ module itd_timing_loop (
 
   // loop filter
   // The rounding bit of the proportional shift is kept apart and enters the phase stage as a
-  // carry, so this stage holds the error select and the shifters. The integral term is exact,
-  // the error moved up by 15 - KI into the 15 fraction bits of the frequency accumulator.
-  // Both errors are zero in a cycle without a bit in stage 8, so the filter registers need no
-  // clear of their own.
+  // carry, so this stage holds the error select and the proportional shifter. The integral
+  // error is registered as it is and shifted in the frequency stage. Both errors are zero in
+  // a cycle without a bit in stage 8, so the filter registers need no clear of their own.
   wire signed [15:0] error = pass_priors ? error_soft : error_search;
   wire signed [19:0] error_scaled = {error, 4'd0};
   wire signed [19:0] proportional_next = error_scaled >>> cfg_kp;
-  wire signed [30:0] error_wide = {{15{error[15]}}, error};
-  wire signed [30:0] integral_next = error_wide <<< (~cfg_ki);
   wire proportional_round_next = (cfg_kp != 4'd0) & error_scaled[cfg_kp - 4'd1];
 
   reg signed [18:0] proportional;
-  reg signed [30:0] integral;
   reg               proportional_round;
+  reg signed [15:0] integral_error;
 
   always @(posedge clk) begin
     proportional <= proportional_next[18:0];
-    integral <= integral_next;
     proportional_round <= proportional_round_next;
+    integral_error <= error;
   end
 
   // phase accumulator
@@ -236,10 +233,13 @@ module itd_timing_loop (
   end
 
   // frequency
-  // The accumulator keeps 15 bits below the LSB of freq and saturates at 31 bits. freq is its
-  // top 16 bits rounded half up, in a register of its own, so the fraction loop sees no rounding.
+  // The integral term is exact, the error moved up by 15 - KI into the 15 fraction bits of the
+  // accumulator, which saturates at 31 bits. freq is its top 16 bits rounded half up, in a
+  // register of its own, so the fraction loop sees no rounding.
   reg signed [30:0] accumulator;
 
+  wire signed [30:0] error_wide = {{15{integral_error[15]}}, integral_error};
+  wire signed [30:0] integral = error_wide <<< (~cfg_ki);
   wire signed [31:0] accumulator_sum = accumulator + integral;
   wire               accumulator_over = accumulator_sum[31] ^ accumulator_sum[30];
   wire signed [30:0] accumulator_next = accumulator_over ? {accumulator_sum[31], {30{~accumulator_sum[31]}}} : accumulator_sum[30:0];
