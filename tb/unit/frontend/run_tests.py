@@ -114,8 +114,10 @@ def write_case(case, taps, folder):
         used = priors if number == 2 else [0] * count
         write_hex(Path(f"{prefix}.bits{number}.hex"),
                   [(u(p, 5) << 8) | u(z, 8) for z, p in zip(front.z, used)], 4)
-        write_hex(Path(f"{prefix}.steps{number}.hex"),
-                  [(p << 16) | f for p, f in zip(front.pointer, front.fraction)], 8)
+        # step -1 sits one sample before PHASE_INIT with f at zero; the model traces from step 0
+        steps = [((case.phase[0] - 1) % 32768 << 16) | case.phase[1]]
+        steps += [(u(f, 16) << 31) | (p << 16) | m for p, m, f in zip(front.pointer, front.fraction, front.freq)]
+        write_hex(Path(f"{prefix}.steps{number}.hex"), steps, 12)
     jumps = sum(1 for a, b in zip(passes[0].pointer, passes[0].pointer[1:]) if b - a == 2)
     beyond = sum(1 for p in passes[0].pointer if p + 2 >= 4 * case.beats)
     return prefix, jumps, beyond

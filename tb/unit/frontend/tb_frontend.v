@@ -5,7 +5,7 @@ module tb_frontend;
   parameter EQ_TAPS = 4;
 
   localparam MAX_BITS = 64 * 144;
-  localparam MAX_STEPS = MAX_BITS + 3;
+  localparam MAX_STEPS = MAX_BITS + 4;
   localparam MAX_BEATS = 2560;
   localparam MAX_PRIOR_BEATS = 8 * 144;
 
@@ -27,8 +27,8 @@ module tb_frontend;
   reg [39:0] priors [0:MAX_PRIOR_BEATS-1];
   reg [12:0] bits_1 [0:MAX_BITS-1];
   reg [12:0] bits_2 [0:MAX_BITS-1];
-  reg [30:0] steps_1 [0:MAX_STEPS-1];
-  reg [30:0] steps_2 [0:MAX_STEPS-1];
+  reg [46:0] steps_1 [0:MAX_STEPS-1];
+  reg [46:0] steps_2 [0:MAX_STEPS-1];
 
   integer beats;
   integer windows;
@@ -198,7 +198,7 @@ module tb_frontend;
 
   // checks of every bit and every step
   reg [12:0] expected_bit;
-  reg [30:0] expected_step;
+  reg [46:0] expected_step;
 
   always @(posedge clk) begin
     if (pass_start) begin
@@ -222,12 +222,15 @@ module tb_frontend;
       end
       if (advance & dut.step_valid) begin
         expected_step = (pass_number == 1) ? steps_1[step_index] : steps_2[step_index];
-        if ({dut.pointer, dut.fraction} !== expected_step) begin
+        if (step_index >= bit_count + 4) begin
+          errors = errors + 1;
+          $display("error: step %0d past the end of the pass", step_index - 1);
+        end else if ({fe_freq_last, dut.pointer, dut.fraction} !== expected_step) begin
           errors = errors + 1;
           if (errors < 10) begin
-            $display("error: pass %0d step %0d phase %0d + %0d/65536, expected %0d + %0d/65536",
-                     pass_number, step_index, dut.pointer, dut.fraction, expected_step[30:16],
-                     expected_step[15:0]);
+            $display("error: pass %0d step %0d phase %0d + %0d/65536 f %0d, expected %0d + %0d/65536 f %0d",
+                     pass_number, step_index - 1, dut.pointer, dut.fraction, $signed(fe_freq_last),
+                     expected_step[30:16], expected_step[15:0], $signed(expected_step[46:31]));
           end
         end
         step_index <= step_index + 1;
@@ -361,9 +364,10 @@ module tb_frontend;
           $display("error: pass %0d gave %0d bits of %0d in %0d cycles", number, bit_index, bit_count,
                    pass_cycles);
         end
-        if (step_index != bit_count + 3) begin
+        if (step_index != bit_count + 4) begin
           errors = errors + 1;
-          $display("error: pass %0d ran %0d steps", number, step_index);
+          $display("error: pass %0d ran %0d steps, expected %0d from step -1", number, step_index,
+                   bit_count + 4);
         end
         if (fe_freq_last !== config_words[5 + number][15:0]) begin
           errors = errors + 1;
@@ -409,8 +413,8 @@ module tb_frontend;
     $readmemh($sformatf("%0s.priors.hex", prefix), priors, 0, prior_beats - 1);
     $readmemh($sformatf("%0s.bits1.hex", prefix), bits_1, 0, bit_count - 1);
     $readmemh($sformatf("%0s.bits2.hex", prefix), bits_2, 0, bit_count - 1);
-    $readmemh($sformatf("%0s.steps1.hex", prefix), steps_1, 0, bit_count + 2);
-    $readmemh($sformatf("%0s.steps2.hex", prefix), steps_2, 0, bit_count + 2);
+    $readmemh($sformatf("%0s.steps1.hex", prefix), steps_1, 0, bit_count + 3);
+    $readmemh($sformatf("%0s.steps2.hex", prefix), steps_2, 0, bit_count + 3);
 
     core_rst = 1'b1;
     core_rst_early = 1'b1;
