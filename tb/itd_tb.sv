@@ -880,6 +880,8 @@ module itd_tb;
     run_case("noloop");
     run_case("short143");
     run_case("fullload");
+    run_case("clean");
+    run_case("precursor");
   endtask
 
   task automatic test_fullscale();
