@@ -70,6 +70,7 @@
       "+test=resets +seed=3",
       "+test=resets +seed=4",
       "+test=apb",
+      "+test=cmd_phases",
       "+test=short",
       "+test=fullscale"
     ],

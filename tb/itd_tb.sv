@@ -486,6 +486,9 @@ module itd_tb;
   bit bus_compare;
   logic [31:0] bus_read_data;
   bit bus_error;
+  bit bus_changed;
+  logic [31:0] bus_access_data;
+  logic [3:0] bus_access_strobe;
 
   // expect: 0 no error, 1 error, 2 either; reads expect an error exactly at unmapped addresses
   task automatic bus(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -512,8 +515,8 @@ module itd_tb;
       if (bus_expect == 1)
         check(bus_error, $sformatf("write of %08h to %03h returned no PSLVERR", bus_data, a));
       if (!bus_error && reg_kind(a) == KIND_RW) begin
-        mask = strobe_mask(bus_strobe) & rw_mask(a);
-        shadow[a[11:2]] = (shadow[a[11:2]] & ~mask) | (bus_data & mask);
+        mask = strobe_mask(bus_changed ? bus_access_strobe : bus_strobe) & rw_mask(a);
+        shadow[a[11:2]] = (shadow[a[11:2]] & ~mask) | ((bus_changed ? bus_access_data : bus_data) & mask);
         if (a == IRQ_ENABLE)
           irq_enable_age = 0;
       end
@@ -534,6 +537,18 @@ module itd_tb;
     if (a == CMD || a == ID || a == HWCFG)
       check(d === reset_value(a), $sformatf("register %03h reads %08h, expected %08h", a, d, reset_value(a)));
   endfunction
+
+  // a write whose data and strobes change between the setup and access phases
+  task automatic write_split(input logic [11:0] address, input logic [31:0] setup_data,
+                             input logic [3:0] setup_strobe, input logic [31:0] access_data,
+                             input logic [3:0] access_strobe, input int expect_error, output bit error);
+    bus_access_data = access_data;
+    bus_access_strobe = access_strobe;
+    bus_changed = 1;
+    bus(1, address, setup_data, setup_strobe, expect_error, 0);
+    bus_changed = 0;
+    error = bus_error;
+  endtask
 
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               input logic [3:0] strobe, output logic [31:0] read_data, output bit error);
@@ -1159,6 +1174,117 @@ module itd_tb;
     check_pass_results(0, 0, "after presetn and a LOAD");
   endtask
 
+  // CMD writes whose code or strobes change between the setup and access phases
+  int split_issued;
+  int split_refused;
+
+  task automatic split_command(input int setup_code, input logic [3:0] setup_strobe, input int access_code,
+                               input logic [3:0] access_strobe);
+    string label;
+    status_t status;
+    logic [31:0] data;
+    bit command;
+    bit legal;
+    bit error;
+    int number;
+
+    label = $sformatf("CMD %0d strobe %b in the setup phase, %0d strobe %b in the access phase", setup_code,
+                      setup_strobe, access_code, access_strobe);
+    command = setup_strobe[0];
+    if (setup_code == CMD_LOAD)
+      legal = shadow[LOAD_BEATS[11:2]] >= 1 && shadow[LOAD_BEATS[11:2]] <= 2560;
+    else if (setup_code == CMD_PASS || setup_code == CMD_PASS_PRIORS)
+      legal = shadow[CW_WINDOWS[11:2]] >= 1 && shadow[CW_WINDOWS[11:2]] <= 144;
+    else
+      legal = 0;
+    number = setup_code == CMD_PASS_PRIORS ? 2 : 1;
+    ext_sel = number;
+    if (command && legal)
+      arm_streams(setup_code);
+
+    write_split(CMD, setup_code, setup_strobe, access_code, access_strobe, command ? !legal : 2, error);
+    if (command && legal && !error) begin
+      split_issued++;
+      command_cycle = access_cycle;
+      core_dead = 0;
+      if (setup_code == CMD_LOAD)
+        load_open = 1;
+      else
+        pass_open = 1;
+      wait_result(1, setup_code == CMD_LOAD ? 6000 + 40 * load_beats : 4000 + 800 * pass_windows, 1);
+      if (setup_code == CMD_LOAD) begin
+        check(smp_taken == load_beats, $sformatf("%s: LOAD took %0d of %0d beats", label, smp_taken, load_beats));
+      end else begin
+        check(ext_count == 32 * pass_windows, $sformatf("%s: pass sent %0d beats", label, ext_count));
+        check(pri_taken == (setup_code == CMD_PASS_PRIORS ? 8 * pass_windows : 0),
+              $sformatf("%s: pass took %0d prior beats", label, pri_taken));
+        read_reg(FREQ_LAST, data);
+        check(data === {16'h0, case_meta[4 + number][15:0]},
+              $sformatf("%s: FREQ_LAST %08h, expected %04h", label, data, case_meta[4 + number][15:0]));
+      end
+    end else begin
+      split_refused++;
+      check(!command || !legal, $sformatf("%s: rejected", label));
+      pclk_cycles(12);
+      read_status(status);
+      check(!status.busy && !status.core_busy, $sformatf("%s: STATUS %b with no command issued", label, status));
+      read_reg(IRQ_STATUS, data);
+      check(data === 0, $sformatf("%s: IRQ_STATUS %08h with no command issued", label, data));
+    end
+  endtask
+
+  task automatic test_cmd_phases();
+    logic [31:0] data;
+    bit error;
+
+    split_issued = 0;
+    split_refused = 0;
+    load_case("short1");
+    configure_case();
+
+    // the setup phase's code is checked, answered and issued
+    split_command(CMD_LOAD, 4'hF, 0, 4'hF);
+    split_command(0, 4'hF, CMD_LOAD, 4'hF);
+    split_command(CMD_LOAD, 4'hF, CMD_PASS, 4'hF);
+    split_command(CMD_PASS, 4'hF, CMD_LOAD, 4'hF);
+    split_command(CMD_PASS, 4'hF, 0, 4'hF);
+    split_command(0, 4'hF, CMD_PASS_PRIORS, 4'hF);
+    split_command(CMD_PASS_PRIORS, 4'hF, CMD_PASS, 4'hF);
+    split_command(CMD_PASS, 4'hF, CMD_PASS_PRIORS, 4'hF);
+
+    // the setup phase's strobe decides
+    split_command(CMD_LOAD, 4'hF, CMD_LOAD, 4'h0);
+    split_command(CMD_PASS, 4'h1, CMD_LOAD, 4'hE);
+    split_command(CMD_LOAD, 4'hE, CMD_LOAD, 4'hF);
+    split_command(CMD_PASS, 4'h0, CMD_PASS, 4'h1);
+
+    // the setup phase's command is checked against its own length register
+    write_reg(LOAD_BEATS, 0);
+    split_command(CMD_LOAD, 4'hF, CMD_PASS, 4'hF);
+    write_reg(LOAD_BEATS, case_beats);
+    write_reg(CW_WINDOWS, 0);
+    split_command(CMD_PASS, 4'hF, CMD_LOAD, 4'hF);
+    write_reg(CW_WINDOWS, 145);
+    split_command(CMD_PASS_PRIORS, 4'hF, CMD_LOAD, 4'hF);
+    write_reg(CW_WINDOWS, case_windows);
+    $display("split CMD writes: %0d issued, %0d refused or ignored", split_issued, split_refused);
+
+    // other registers take the access phase's data and strobes
+    write_split(LOAD_BEATS, 32'h0000_0123, 4'hF, 32'h0000_0456, 4'hF, 0, error);
+    check_reg(LOAD_BEATS);
+    write_split(PHASE_INIT, 32'h00FF_FFFF, 4'h1, 32'h0012_3456, 4'h6, 0, error);
+    check_reg(PHASE_INIT);
+    write_split(FREQ_INIT, 32'h0000_1234, 4'h0, 32'h0000_ABCD, 4'h3, 0, error);
+    check_reg(FREQ_INIT);
+    check_all_regs();
+
+    // legal commands afterwards run as usual
+    configure_case();
+    run_load(1);
+    run_pass(1, 1);
+    run_pass(2, 1);
+  endtask
+
   // resets in mid-traffic and in every cycle of a command crossing
   task automatic first_access(input int choice);
     logic [31:0] data;
@@ -1424,6 +1550,7 @@ module itd_tb;
       "short": test_short();
       "fullscale": test_fullscale();
       "apb": test_apb();
+      "cmd_phases": test_cmd_phases();
       "resets": test_resets();
       default: fail({"unknown test ", name});
     endcase
@@ -1501,6 +1628,7 @@ module itd_tb;
     irq_enable_age = 0;
     reset_over = 1;
     bus_pending = 0;
+    bus_changed = 0;
     taps = 0;
     streams_default();
 
@@ -1546,6 +1674,10 @@ module itd_tb;
         @(posedge pclk);
         #(0.1);
         apb_penable <= 1;
+        if (bus_changed) begin
+          apb_pwdata <= bus_access_data;
+          apb_pstrb <= bus_access_strobe;
+        end
         @(posedge pclk);
         #(0.1);
         for (int waits = 0; apb_pready_seen !== 1'b1 && waits < 8; waits++) begin
