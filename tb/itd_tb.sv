@@ -887,16 +887,15 @@ module itd_tb;
     streams_default();
   endtask
 
+  // in the order of the test cases' description, with one call site to keep the bench small
   task automatic test_short();
-    run_case("short1");
-    run_case("short2");
-    run_case("partial");
-    check(case_beats % 10 != 0, "case partial loads a whole number of rows");
-    run_case("noloop");
-    run_case("short143");
-    run_case("fullload");
-    run_case("clean");
-    run_case("precursor");
+    string names [0:7];
+    names = '{"short1", "short2", "partial", "noloop", "short143", "fullload", "clean", "precursor"};
+    foreach (names[i]) begin
+      run_case(names[i]);
+      if (names[i] == "partial")
+        check(case_beats % 10 != 0, "case partial loads a whole number of rows");
+    end
   endtask
 
   task automatic test_fullscale();
@@ -1233,56 +1232,60 @@ module itd_tb;
     end
   endtask
 
+  // Each row is setup code, setup strobe, access code, access strobe and the length registers
+  // (0 the case's, 1 LOAD_BEATS 0, 2 CW_WINDOWS 0, 3 CW_WINDOWS 145). The rows go through one
+  // call site, because Verilator copies a timed task into every caller.
   task automatic test_cmd_phases();
-    logic [31:0] data;
-    bit error;
+    int plan [0:14][0:4];
+    int writes [0:2][0:4];
 
     split_issued = 0;
     split_refused = 0;
+    plan = '{
+      // the setup phase's code is checked, answered and issued
+      '{CMD_LOAD, 'hF, 0, 'hF, 0},
+      '{0, 'hF, CMD_LOAD, 'hF, 0},
+      '{CMD_LOAD, 'hF, CMD_PASS, 'hF, 0},
+      '{CMD_PASS, 'hF, CMD_LOAD, 'hF, 0},
+      '{CMD_PASS, 'hF, 0, 'hF, 0},
+      '{0, 'hF, CMD_PASS_PRIORS, 'hF, 0},
+      '{CMD_PASS_PRIORS, 'hF, CMD_PASS, 'hF, 0},
+      '{CMD_PASS, 'hF, CMD_PASS_PRIORS, 'hF, 0},
+      // the setup phase's strobe decides
+      '{CMD_LOAD, 'hF, CMD_LOAD, 'h0, 0},
+      '{CMD_PASS, 'h1, CMD_LOAD, 'hE, 0},
+      '{CMD_LOAD, 'hE, CMD_LOAD, 'hF, 0},
+      '{CMD_PASS, 'h0, CMD_PASS, 'h1, 0},
+      // the setup phase's command is checked against its own length register
+      '{CMD_LOAD, 'hF, CMD_PASS, 'hF, 1},
+      '{CMD_PASS, 'hF, CMD_LOAD, 'hF, 2},
+      '{CMD_PASS_PRIORS, 'hF, CMD_LOAD, 'hF, 3}
+    };
     load_case("short1");
     configure_case();
-
-    // the setup phase's code is checked, answered and issued
-    split_command(CMD_LOAD, 4'hF, 0, 4'hF);
-    split_command(0, 4'hF, CMD_LOAD, 4'hF);
-    split_command(CMD_LOAD, 4'hF, CMD_PASS, 4'hF);
-    split_command(CMD_PASS, 4'hF, CMD_LOAD, 4'hF);
-    split_command(CMD_PASS, 4'hF, 0, 4'hF);
-    split_command(0, 4'hF, CMD_PASS_PRIORS, 4'hF);
-    split_command(CMD_PASS_PRIORS, 4'hF, CMD_PASS, 4'hF);
-    split_command(CMD_PASS, 4'hF, CMD_PASS_PRIORS, 4'hF);
-
-    // the setup phase's strobe decides
-    split_command(CMD_LOAD, 4'hF, CMD_LOAD, 4'h0);
-    split_command(CMD_PASS, 4'h1, CMD_LOAD, 4'hE);
-    split_command(CMD_LOAD, 4'hE, CMD_LOAD, 4'hF);
-    split_command(CMD_PASS, 4'h0, CMD_PASS, 4'h1);
-
-    // the setup phase's command is checked against its own length register
-    write_reg(LOAD_BEATS, 0);
-    split_command(CMD_LOAD, 4'hF, CMD_PASS, 4'hF);
-    write_reg(LOAD_BEATS, case_beats);
-    write_reg(CW_WINDOWS, 0);
-    split_command(CMD_PASS, 4'hF, CMD_LOAD, 4'hF);
-    write_reg(CW_WINDOWS, 145);
-    split_command(CMD_PASS_PRIORS, 4'hF, CMD_LOAD, 4'hF);
-    write_reg(CW_WINDOWS, case_windows);
+    foreach (plan[i]) begin
+      write_reg(LOAD_BEATS, plan[i][4] == 1 ? 0 : case_beats);
+      write_reg(CW_WINDOWS, plan[i][4] == 2 ? 0 : (plan[i][4] == 3 ? 145 : case_windows));
+      split_command(plan[i][0], 4'(plan[i][1]), plan[i][2], 4'(plan[i][3]));
+    end
     $display("split CMD writes: %0d issued, %0d refused or ignored", split_issued, split_refused);
 
-    // other registers take the access phase's data and strobes
-    write_split(LOAD_BEATS, 32'h0000_0123, 4'hF, 32'h0000_0456, 4'hF, 0, error);
-    check_reg(LOAD_BEATS);
-    write_split(PHASE_INIT, 32'h00FF_FFFF, 4'h1, 32'h0012_3456, 4'h6, 0, error);
-    check_reg(PHASE_INIT);
-    write_split(FREQ_INIT, 32'h0000_1234, 4'h0, 32'h0000_ABCD, 4'h3, 0, error);
-    check_reg(FREQ_INIT);
+    // other registers take the access phase's data and strobes; each row is address, setup data,
+    // setup strobe, access data and access strobe
+    writes = '{
+      '{LOAD_BEATS, 'h0000_0123, 'hF, 'h0000_0456, 'hF},
+      '{PHASE_INIT, 'h00FF_FFFF, 'h1, 'h0012_3456, 'h6},
+      '{FREQ_INIT, 'h0000_1234, 'h0, 'h0000_ABCD, 'h3}
+    };
+    foreach (writes[i]) begin
+      bit error;
+      write_split(12'(writes[i][0]), writes[i][1], 4'(writes[i][2]), writes[i][3], 4'(writes[i][4]), 0, error);
+      check_reg(12'(writes[i][0]));
+    end
     check_all_regs();
 
     // legal commands afterwards run as usual
-    configure_case();
-    run_load(1);
-    run_pass(1, 1);
-    run_pass(2, 1);
+    run_case("short1");
   endtask
 
   // resets in mid-traffic and in every cycle of a command crossing
