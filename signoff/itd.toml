@@ -108,3 +108,31 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# one fault for each own script of make signoff
+[[fault]]
+name = "prior_count_no_reset"
+patch = "tests/faults/prior_count_no_reset.patch"
+command = "make xcheck"
+says = "XCHECK FAIL"
+
+[[fault]]
+name = "cut_scan_chain"
+build = "openroad -exit -no_splash tests/faults/cut_scan_chain.tcl"
+needs = ["build/itd/results/asap7/itd/base/6_final.odb", "build/itd/results/asap7/itd/base/scan_chains.tsv"]
+command = "make scan-sim"
+says = "SCAN FAIL"
+
+[[fault]]
+name = "slvt_over_cap"
+build = "openroad -exit -no_splash tests/faults/slvt_over_cap.tcl"
+needs = ["build/itd/results/asap7/itd/base/6_final.odb"]
+command = "make vt-mix ITD_CHECK_DB=build/itd/results/asap7/itd/base/6_final.odb"
+says = "is over 28%"
+
+[[fault]]
+name = "macro_turned"
+build = "openroad -exit -no_splash tests/faults/macro_turned.tcl"
+needs = ["build/itd/results/asap7/itd/base/6_final.odb"]
+command = "make check-floorplan ITD_FLOORPLAN_DB=build/itd/results/asap7/itd/base/6_final.odb"
+says = "u_smp_mem_a/u_macro is R0, not MY"
