@@ -76,8 +76,9 @@ Open: the thin margins left by the ECO (setup 4.1 ps at SS, hold 3.3 ps at
 FF, each over the ECO's 3 ps target), IR drop measured from the M9 pins
 rather than from a bump map (the flow's own analysis, without the
 workload's activity, printed 2.41% on VDD in run K), DRC judged on the
-tool's sampled windows only, and the open rows of the design review table in
-`doc/`.
+tool's sampled windows only, a whole sign-off run with the faults of the own
+scripts (so far run in the faults check alone, on the database of run N), and
+the open rows of the design review table in `doc/`.
 
 Four mutants survive the sign-off's draw (13, 18, 90 and 105) and have no
 better test. Reading the RTL, and property runs that are not in the
@@ -108,5 +109,13 @@ KLayout, Python 3 with NumPy, and pytest (installed by `.ci/run`).
 | `make views` | hand-off views of the routed block (netlist, abstract, SPEF, SDC, Liberty at SS and FF) in `build/itd/views` |
 | `make eco` | the timing ECO on the routed database (threshold swaps), with the GDS streamed again |
 | `make signoff` | the flow from a clean build, the timing ECO, the views, the sign-off command and the project's own scripts (four-state and scan shift simulations, Vt mix, floorplan check) |
+| `signoff run signoff/itd.toml --only faults` | the faults check alone (about 12 minutes, most of it two scan shift simulations) |
+
+Each own script of `make signoff` has a fault in `signoff/itd.toml`, which
+the faults check plants in its copy of the project and build: a reset
+dropped from the prior beat counter (four-state check), an open scan input
+in chain 3 (scan shift simulation), every LVT cell swapped to SLVT (Vt mix)
+and the first sample memory turned to R0 (floorplan check). The patch and the
+scripts in `tests/faults` change only that copy.
 
 The test command of CI is `make ci`, called by `.ci/run`.
