@@ -9,9 +9,7 @@ module itd_ted_search (
   // sample history
   reg  signed [7:0] z_1;
   reg  signed [7:0] z_2;
-  reg  signed [7:0] z_3;
   reg  signed [9:0] triple_2;
-  reg  signed [9:0] triple_3;
 
   always @(posedge clk) begin
     z_1 <= z;
@@ -144,9 +142,9 @@ module itd_ted_search (
   // error candidates
   // Every target is 16 q with q from -3 to 3, so a product is a shift of z or 3z, and
   // candidate i is z(k) q(k-1) - z(k-1) (i - 3) in units of 16. The product z(k) q(k-1) is
-  // selected by the winner of bit k-1 and registered, so that the readout of bit k starts
-  // its subtraction from a register. The candidates are zero outside a readout, which keeps
-  // the valid gating off the path from the compares.
+  // selected by the winner of bit k-1 and the multiples of z(k-1) are formed a cycle ahead,
+  // so that the readout of bit k starts one subtraction from registers. The candidates are
+  // zero outside a readout, which keeps the valid gating off the path from the compares.
   function signed [10:0] times;
     input signed [7:0] sample;
     input signed [9:0] triple;
@@ -170,7 +168,18 @@ module itd_ted_search (
 
   generate
     for (i = 0; i < 7; i = i + 1) begin : gen_candidate
-      assign candidate[i] = readout_valid ? product - times(z_3, triple_3, i - 3) : 11'sd0;
+      if (i == 3) begin : gen_zero
+        assign candidate[i] = readout_valid ? product : 11'sd0;
+      end else begin : gen_multiple
+        reg signed [10:0] multiple;
+
+        // z(k-1) and d(k-1) are zero ahead of bit 0
+        always @(posedge clk) begin
+          multiple <= readout_valid ? times(z_2, triple_2, i - 3) : 11'sd0;
+        end
+
+        assign candidate[i] = readout_valid ? product - multiple : 11'sd0;
+      end
     end
   endgenerate
 
@@ -206,17 +215,8 @@ module itd_ted_search (
 
   assign error = {error_quarter[10], error_quarter, 4'd0};
 
-  // z(k-1) and d(k-1) are zero ahead of bit 0
   always @(posedge clk) begin
-    if (readout_valid) begin
-      z_3 <= z_2;
-      triple_3 <= triple_2;
-      product <= product_next;
-    end else begin
-      z_3 <= 8'sd0;
-      triple_3 <= 10'sd0;
-      product <= 11'sd0;
-    end
+    product <= readout_valid ? product_next : 11'sd0;
   end
 
 endmodule
