@@ -2,7 +2,7 @@ PYTHON ?= python3
 EQ_TAPS ?= 4
 SIGNOFF_CONFIG = signoff/itd.toml
 
-.PHONY: all cases test-model bench mutants coverage xcheck early ci signoff vt-mix unit scan-sim
+.PHONY: all cases test-model bench mutants coverage xcheck early ci signoff vt-mix unit scan-sim hold-buffers clock-insertion
 
 all: bench
 
@@ -50,6 +50,24 @@ ITD_CHECK_DB ?= $(ITD_RESULTS)/3_place.odb
 
 vt-mix:
 	ITD_DB=$(ITD_CHECK_DB) openroad -exit -no_splash scripts/vt_mix.tcl
+
+# clock figures of a routed database and its SPEF, one corner a session
+ITD_ROUTED_DB ?= $(ITD_RESULTS)/6_final.odb
+ITD_ROUTED_SPEF ?= $(ITD_RESULTS)/6_final.spef
+ITD_REPORTS = $(ITD_WORK)/reports/asap7/itd/base
+ITD_CLOCK_THREADS ?= 4
+
+hold-buffers:
+	$(call orfs_run,scripts/hold_buffers.tcl,hold_buffers,$(ITD_ROUTED_DB),FLW-0991,CORNERS=fast NUM_CORES=$(ITD_CLOCK_THREADS) \
+		ITD_SPEF=$(ITD_ROUTED_SPEF) ITD_CTS_DB=$(ITD_RESULTS)/4_cts.odb ITD_GRT_DB=$(ITD_RESULTS)/5_1_grt.odb \
+		ITD_CTS_LOG=$(ITD_LOGS)/4_1_cts.log ITD_GRT_LOG=$(ITD_LOGS)/5_1_grt.log \
+		ITD_REPORT=$(ITD_REPORTS)/hold_buffers.rpt ITD_TABLE=$(ITD_REPORTS)/hold_buffers.tsv)
+
+clock-insertion:
+	$(call orfs_run,scripts/clock_insertion.tcl,clock_insertion_ss,$(ITD_ROUTED_DB),FLW-0993,CORNERS=slow NUM_CORES=$(ITD_CLOCK_THREADS) \
+		ITD_SPEF=$(ITD_ROUTED_SPEF) ITD_REPORT=$(ITD_REPORTS)/clock_insertion_ss.rpt ITD_TABLE=$(ITD_REPORTS)/clock_insertion_ss.tsv)
+	$(call orfs_run,scripts/clock_insertion.tcl,clock_insertion_ff,$(ITD_ROUTED_DB),FLW-0993,CORNERS=fast NUM_CORES=$(ITD_CLOCK_THREADS) \
+		ITD_SPEF=$(ITD_ROUTED_SPEF) ITD_REPORT=$(ITD_REPORTS)/clock_insertion_ff.rpt ITD_TABLE=$(ITD_REPORTS)/clock_insertion_ff.tsv)
 
 # unit benches of the three sub-tops against the reference model
 unit:

@@ -108,5 +108,7 @@ KLayout, Python 3 with NumPy, and pytest (installed by `.ci/run`).
 | `make views` | hand-off views of the routed block (netlist, abstract, SPEF, SDC, Liberty at SS and FF) in `build/itd/views` |
 | `make eco` | the timing ECO on the routed database (threshold swaps), with the GDS streamed again |
 | `make signoff` | the flow from a clean build, the timing ECO, the views, the sign-off command and the project's own scripts (four-state and scan shift simulations, Vt mix, floorplan check) |
+| `make clock-insertion` | clock insertion delay of the routed block from the clock ports to the register and SRAM clock pins, at SS and at FF (reports in `build/itd/reports`) |
+| `make hold-buffers` | hold buffers of the routed block by stage, endpoint class, clock skew at FF and master |
 
 The test command of CI is `make ci`, called by `.ci/run`.
