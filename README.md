@@ -110,6 +110,8 @@ KLayout, Python 3 with NumPy, and pytest (installed by `.ci/run`).
 | `make eco` | the timing ECO on the routed database (threshold swaps), with the GDS streamed again |
 | `make signoff` | the flow from a clean build, the timing ECO, the views, the sign-off command and the project's own scripts (four-state and scan shift simulations, Vt mix, floorplan check) |
 | `signoff run signoff/itd.toml --only faults` | the faults check alone (about 12 minutes, most of it two scan shift simulations) |
+| `make clock-insertion` | clock insertion delay of the routed block from the clock ports to the register and SRAM clock pins, at SS and at FF (reports in `build/itd/reports`) |
+| `make hold-buffers` | hold buffers of the routed block by stage, endpoint class, clock skew at FF and master |
 
 Each own script of `make signoff` has a fault in `signoff/itd.toml`, which
 the faults check plants in its copy of the project and build: a reset
