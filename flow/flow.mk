@@ -74,14 +74,43 @@ eco:
 	$(call orfs_run,flow/scripts/eco_vt.tcl,eco,$(ITD_RESULTS)/6_final_routed.odb,FLW-0984,ITD_SPEF=$(ITD_RESULTS)/6_final.spef ITD_ECO_SETUP_PS=$(ITD_ECO_SETUP_PS) ITD_ECO_HOLD_PS=$(ITD_ECO_HOLD_PS) ITD_OUT_DB=$(ITD_RESULTS)/6_final.odb ITD_OUT_DEF=$(ITD_RESULTS)/6_final.def ITD_OUT_V=$(ITD_RESULTS)/6_final.v)
 	$(ORFS) do-gds
 
-# hand-off views of the routed block: netlist, abstract, SPEF, SDC and a timing model
-# at the slow and the fast corner, each written in its own session
+# hand-off views of the routed block: netlist, abstract, SPEF, an SDC of each mode and
+# corner with the register arrivals as numbers, and timing models at the slow and the
+# fast corner. Each is written in a session of its own, and all are read back in
+# OpenSTA against the flow's SDC and the flat block (flow/scripts/check_views.sh).
 ITD_VIEWS = $(ITD_WORK)/views
+ITD_VIEW_REPORTS = $(ITD_WORK)/reports/asap7/itd/base/views
+ITD_VIEW_ARGS = ITD_SPEF=$(ITD_RESULTS)/6_final.spef ITD_VIEWS=$(ITD_VIEWS) ITD_VIEW_REPORTS=$(ITD_VIEW_REPORTS)
 
-.PHONY: views
+# the kit's Liberty of each corner, as the flow reads it
+itd_libs = $(shell $(ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
+
+# sdc_view(mode, corner, ORFS corner)
+define sdc_view
+	$(call orfs_run,flow/scripts/write_sdc_views.tcl,write_sdc_$(1)_$(2),$(ITD_RESULTS)/6_final.odb,FLW-0985,CORNERS=$(3) ITD_VIEW_MODE=$(1) ITD_VIEW_CORNER=$(2) ITD_VIEW_SDC=flow/sdc/itd_$(1).sdc ITD_VIEW_TEMPLATE=flow/sdc/views/itd_$(1).sdc.in ITD_VIEW_SLEWS=$(ITD_VIEW_REPORTS)/slews_$(1)_$(2).tcl $(ITD_VIEW_ARGS))
+endef
+
+# model_view(corner, ORFS corner, Liberty variable)
+define model_view
+	$(call orfs_run,flow/scripts/write_views.tcl,write_views_$(1),$(ITD_RESULTS)/6_final.odb,FLW-0981,CORNERS=$(2) ITD_VIEW_CORNER=$(1) ITD_VIEW_SDC=$(ITD_VIEWS)/itd_func_$(1).sdc ITD_VIEW_SLEWS=$(ITD_VIEW_REPORTS)/slews_func_$(1).tcl $(ITD_VIEW_ARGS))
+	ITD_LIBS="$(call itd_libs,$(3))" ITD_VIEW_CORNER=$(1) ITD_VIEWS=$(ITD_VIEWS) ITD_VIEW_REPORTS=$(ITD_VIEW_REPORTS) \
+	  sta -no_init -no_splash -threads 4 -exit flow/scripts/write_models.tcl > $(ITD_VIEW_REPORTS)/write_models_$(1).log 2>&1
+	grep -q "itd_$(1)_min.lib written" $(ITD_VIEW_REPORTS)/write_models_$(1).log
+endef
+
+.PHONY: views views-check
 views:
-	$(call orfs_run,flow/scripts/write_views.tcl,write_views_ss,$(ITD_RESULTS)/6_final.odb,FLW-0981,CORNERS=slow ITD_VIEW_CORNER=ss ITD_SPEF=$(ITD_RESULTS)/6_final.spef ITD_VIEWS=$(ITD_VIEWS))
-	$(call orfs_run,flow/scripts/write_views.tcl,write_views_ff,$(ITD_RESULTS)/6_final.odb,FLW-0981,CORNERS=fast ITD_VIEW_CORNER=ff ITD_SPEF=$(ITD_RESULTS)/6_final.spef ITD_VIEWS=$(ITD_VIEWS))
+	rm -rf $(ITD_VIEW_REPORTS) $(ITD_VIEWS)/*.sdc $(ITD_VIEWS)/*.lib
+	mkdir -p $(ITD_VIEWS) $(ITD_VIEW_REPORTS)
+	$(call sdc_view,func,ss,slow)
+	$(call sdc_view,shift,ss,slow)
+	$(call sdc_view,func,ff,fast)
+	$(call sdc_view,shift,ff,fast)
+	$(call model_view,ss,slow,SLOW)
+	$(call model_view,ff,fast,FAST)
 	cp $(ITD_RESULTS)/6_final.spef $(ITD_VIEWS)/itd.spef
-	cp flow/sdc/itd_func.sdc $(ITD_VIEWS)/itd_func.sdc
-	cp flow/sdc/itd_shift.sdc $(ITD_VIEWS)/itd_shift.sdc
+	$(MAKE) --no-print-directory views-check
+
+views-check:
+	ITD_SS_LIBS="$(call itd_libs,SLOW)" ITD_FF_LIBS="$(call itd_libs,FAST)" \
+	  bash flow/scripts/check_views.sh $(ITD_VIEWS) $(ITD_RESULTS) $(ITD_VIEW_REPORTS)
