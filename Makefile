@@ -48,8 +48,11 @@ signoff: signoff-flow views
 # own checks on a database (ITD_CHECK_DB, default the placed one)
 ITD_CHECK_DB ?= $(ITD_RESULTS)/3_place.odb
 
+# the Vt mix of the final database also goes to the hand-off views
+ITD_VT_MIX = $(if $(filter $(ITD_RESULTS)/6_final.odb,$(ITD_CHECK_DB)),$(ITD_VIEWS)/itd_vt_mix.csv)
+
 vt-mix:
-	ITD_DB=$(ITD_CHECK_DB) openroad -exit -no_splash scripts/vt_mix.tcl
+	ITD_DB=$(ITD_CHECK_DB) ITD_VT_MIX=$(ITD_VT_MIX) openroad -exit -no_splash scripts/vt_mix.tcl
 
 # unit benches of the three sub-tops against the reference model
 unit:

@@ -1,5 +1,6 @@
 # threshold-voltage mix of the placed standard cells
 # usage: openroad -exit -no_splash scripts/vt_mix.tcl, with ITD_DB naming the database
+# and ITD_VT_MIX, if set, the file that takes the table (the hand-off views' copy)
 read_db $::env(ITD_DB)
 
 set counts [dict create R 0 L 0 SL 0]
@@ -23,6 +24,18 @@ set rvt [expr {100.0 * [dict get $counts R] / $total}]
 set lvt [expr {100.0 * [dict get $counts L] / $total}]
 set slvt [expr {100.0 * [dict get $counts SL] / $total}]
 puts [format "vt mix: %d cells, RVT %.1f%%, LVT %.1f%%, SLVT %.1f%%, other %d" $total $rvt $lvt $slvt $other]
+
+if {[info exists ::env(ITD_VT_MIX)] && $::env(ITD_VT_MIX) ne ""} {
+  file mkdir [file dirname $::env(ITD_VT_MIX)]
+  set out [open $::env(ITD_VT_MIX) w]
+  puts $out "flavour,cells,share_pct"
+  foreach {label count} [list RVT [dict get $counts R] LVT [dict get $counts L] SLVT [dict get $counts SL] other $other] {
+    puts $out [format "%s,%d,%.1f" $label $count [expr {100.0 * $count / $total}]]
+  }
+  puts $out [format "total,%d,100.0" $total]
+  close $out
+  puts "vt mix: table written to $::env(ITD_VT_MIX)"
+}
 
 # limits of the specification: SLVT at most 28%, RVT at least 35%
 set failed 0
