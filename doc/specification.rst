@@ -527,6 +527,63 @@ footprint and one pin layout, so the routing and its parasitics stand and
 only the GDS is streamed again. The routed database before the ECO is kept
 as ``6_final_routed.odb``.
 
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block to ``build/itd/views``
+from the final database and its parasitics, one corner in each session, and
+then reads them back in OpenSTA (``make views-check``). The views need
+nothing beyond the kit's Liberty and one another.
+
+======================================  =====================================================
+File                                    Content
+======================================  =====================================================
+``itd.v``, ``itd.lef``                  netlist without physical cells, abstract
+``itd.spef``                            parasitics of the final database
+``itd_MODE_CORNER.sdc``                 constraints of mode ``func`` or ``shift`` at SS or FF
+``itd_ss.lib``, ``itd_ff.lib``          timing model with the late clock-to-output delays
+``itd_ss_min.lib``, ``itd_ff_min.lib``  the same model with the early ones
+``itd_vt_mix.csv``                      placed cells by threshold flavour (``make vt-mix``)
+======================================  =====================================================
+
+The flow's SDC takes its port budgets from the mean clock arrival at the
+registers through the sign-off tool's helper, which refers every port delay
+to the clock pin of the register nearest the mean. The hand-off SDC of a
+corner gives that register's early and late arrival as numbers and adds
+them to the budgets, so a port delay holds the same time at that corner.
+Every other constraint and the reason for every exception are the flow's.
+
+The timing model is written by ``write_timing_model`` without the port
+drivers, and its figures are then taken again from the flat block with the
+drivers of "Port drivers and loads", because ``write_timing_model`` sets the
+derates aside and keeps only the late clock-to-output delay. Its input
+checks carry the derates, and its delays do not, since a timer derates a
+model's delays but not its checks. Each figure counts from the model's pin
+as OpenSTA sees it with those drivers and loads, where the model matches the
+flat block. For other drivers and loads the model has only
+write_timing_model's load slopes and the pin capacitance, which stands for
+the whole port net. Without derates the early clock-to-output delays are 12
+to 32 ps shorter than the late ones at SS (6 to 17 ps at FF), because early
+timing takes the smaller pin capacitances and slews, so they stand in a
+second file that is read with ``read_liberty -min``. The model covers the
+functional mode.
+
+The check holds every port group, and for the SDC also the paths between
+registers, to these limits at SS and at FF:
+
+=============================================  ===========================
+Comparison                                     Limit
+=============================================  ===========================
+hand-off SDC against the flow SDC, both modes  worst slack within 1 ps
+timing model against the flat block, ``func``  no more than 2 ps optimistic
+=============================================  ===========================
+
+In shift mode OpenSTA passes no rising edge through a clock gate whose SE is
+held at 1, so the registers behind the gates are not timed with either SDC,
+and the mean arrival of that mode is taken over the other registers. The scan
+inputs reach only such registers, and for them the check compares the input
+arrivals that the two SDCs give instead.
+
 Equalizer length
 ----------------
 

@@ -169,3 +169,13 @@ without taps and fill.
      - 0 (router); 0 (deck, sampled windows)
      - 55,017 placed
      - 7,878.4
+   * - 2026-12-25-views
+     - run N's database, scripts of cdfdbd2
+     - hand-off views written and read back: ``views check: PASS``
+     - +4.1 (OpenSTA, hand-off SDC)
+     - 0
+     - +3.3 (OpenSTA, hand-off SDC)
+     - 
+     - 
+     - 55,017 placed
+     - 7,878.4

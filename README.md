@@ -23,10 +23,11 @@ The block is **signed off**. `make signoff` of commit 705eb17 from a clean
 checkout (run N) rebuilt it from synthesis through the timing ECO, and the
 whole sign-off run printed SIGNOFF PASS (29 checks passed, 5 not
 applicable, the lock compared). The project's own scripts passed on the same
-database. Later commits change documents only. The RTL is frozen at commit
-5e600eb and the outline is fixed from its synthesis (die 238.14 x 119.07 um,
-core 235.98 x 116.91 um). Every figure below comes from sign-off run N
-unless its row names another.
+database. Later commits change documents and the hand-off views, which are
+written after the flow, and `make signoff` has not been run on them. The RTL
+is frozen at commit 5e600eb and the outline is fixed from its synthesis (die
+238.14 x 119.07 um, core 235.98 x 116.91 um). Every figure below comes from
+sign-off run N unless its row names another.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -53,6 +54,8 @@ unless its row names another.
 | Scan shift simulation of the final netlist | every chain flushes | 8 chains, 11,555 bits (own script) | 2026-12-24-signoff, run N |
 | Four-state simulation after reset | no unknown control output | XCHECK PASS (own script) | 2026-12-24-signoff, run N |
 | Sign-off (`signoff run signoff/itd.toml`) | SIGNOFF PASS | SIGNOFF PASS | 2026-12-24-signoff, run N |
+| Hand-off SDC against the flow SDC, worst slack of every port group, both modes, SS and FF | within 1 ps | within 0.55 ps | 2026-12-25-views, run N database |
+| Timing models against the flat block, every port group, func, SS and FF | at most 2 ps optimistic | 0.00 ps | 2026-12-25-views, run N database |
 
 Figures come from the runs named in `runs/`, each on the commits that its
 record gives. The SRAM figures rest on typical-only models, and power and IR
@@ -77,7 +80,9 @@ FF, each over the ECO's 3 ps target), IR drop measured from the M9 pins
 rather than from a bump map (the flow's own analysis, without the
 workload's activity, printed 2.41% on VDD in run K), DRC judged on the
 tool's sampled windows only, and the open rows of the design review table in
-`doc/`.
+`doc/`. In shift mode OpenSTA does not time the registers behind clock
+gates whose SE is held at 1, so the views check compares only the input
+arrivals of the scan inputs there.
 
 Four mutants survive the sign-off's draw (13, 18, 90 and 105) and have no
 better test. Reading the RTL, and property runs that are not in the
@@ -105,7 +110,8 @@ KLayout, Python 3 with NumPy, and pytest (installed by `.ci/run`).
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan and placement (ORFS, results in `build/itd`) |
 | `make place-report check-floorplan layout-image` | placed timing by unit, the floorplan and scan targets, the picture |
-| `make views` | hand-off views of the routed block (netlist, abstract, SPEF, SDC, Liberty at SS and FF) in `build/itd/views` |
+| `make views` | hand-off views of the routed block (netlist, abstract, SPEF, SDC of each mode at SS and FF, Liberty at SS and FF with their early delays) in `build/itd/views`, then `make views-check` |
+| `make views-check` | reads the views back in OpenSTA against the flow SDC and the flat block (about 2 minutes) |
 | `make eco` | the timing ECO on the routed database (threshold swaps), with the GDS streamed again |
 | `make signoff` | the flow from a clean build, the timing ECO, the views, the sign-off command and the project's own scripts (four-state and scan shift simulations, Vt mix, floorplan check) |
 
