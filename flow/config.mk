@@ -78,8 +78,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY                 = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ITD_FLOW)/scripts/scan_stitch.tcl
 
-# cells added by repair and buffering join the supplies
-export POST_GLOBAL_PLACE_TCL  = $(ITD_FLOW)/scripts/global_connect.tcl
+# cells added by repair and buffering join the supplies, and the timing-loop region is
+# released after global placement
+export POST_GLOBAL_PLACE_TCL  = $(ITD_FLOW)/scripts/gpl_post.tcl
 export POST_RESIZE_TCL        = $(ITD_FLOW)/scripts/resize_post.tcl
 export POST_DETAIL_PLACE_TCL  = $(ITD_FLOW)/scripts/global_connect.tcl
 export PRE_GLOBAL_ROUTE_TCL   = $(ITD_FLOW)/scripts/grt_pre.tcl

@@ -143,3 +143,36 @@ foreach {side stage_pattern gate_pattern x_low x_high} $fence_table {
   }
   puts [format "fence wdb_%s: %d cells in x %.1f to %.1f, y %.1f to %.1f" $side $members $x_low $x_high $band_low $band_high]
 }
+
+# timing loop
+# The phase loop runs from the sample fetch in the sample channel through the interpolators
+# and the equalizer in the front-end strip, and back through the search and the loop filter.
+# Left free, the placer spread the search over 45 um east of the strip and the loop filter
+# 50 um up the channel, so that the readout path crossed both and its launch clock came from
+# a leaf 100 ps later than its capture clock. The region holds the whole loop in the strip
+# under the channel mouth, from the west sample macro's halo to the east macro's east edge.
+# Other cells may share it.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    switch -glob [$inst getName] {
+      *smp_mem_a* { set west_macro [$inst getBBox] }
+      *smp_mem_b* { set east_macro [$inst getBBox] }
+    }
+  }
+}
+set loop_x_low [snap [expr {[ord::dbu_to_microns [$west_macro xMax]] + $::env(ITD_MACRO_HALO_UM)}] $core_x $site_width]
+set loop_x_high [snap [ord::dbu_to_microns [$east_macro xMax]] $core_x $site_width]
+set loop_y_high [snap [expr {[ord::dbu_to_microns [$east_macro yMin]] - $::env(ITD_MACRO_HALO_UM)}] $core_y $row_height]
+set region [odb::dbRegion_create $block timing_loop]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [ord::microns_to_dbu $loop_x_low] [ord::microns_to_dbu $core_y] \
+  [ord::microns_to_dbu $loop_x_high] [ord::microns_to_dbu $loop_y_high]
+set group [odb::dbGroup_create $region timing_loop]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_frontend/u_loop/* [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts [format "region timing_loop: %d cells in x %.1f to %.1f, y %.1f to %.1f" $members $loop_x_low $loop_x_high $core_y $loop_y_high]
