@@ -2,7 +2,7 @@ PYTHON ?= python3
 EQ_TAPS ?= 4
 SIGNOFF_CONFIG = signoff/itd.toml
 
-.PHONY: all cases test-model bench mutants coverage xcheck early ci signoff vt-mix unit scan-sim
+.PHONY: all cases test-model bench mutants coverage xcheck early ci signoff vt-mix unit scan-sim integration-figures
 
 all: bench
 
@@ -62,3 +62,10 @@ ITD_SCAN_DB ?= $(ITD_RESULTS)/6_final.odb
 
 scan-sim:
 	bash scripts/scan_shift_sim.sh $(ITD_SCAN_DB) $(ITD_RESULTS)/scan_chains.tsv
+
+# pins, supply pins, grid layers and scan chains of a routed database, for the integration notes
+ITD_FIGURES_DB ?= $(ITD_RESULTS)/6_final.odb
+ITD_FIGURES_CHAINS ?= $(ITD_RESULTS)/scan_chains.tsv
+
+integration-figures:
+	ITD_DB=$(ITD_FIGURES_DB) ITD_CHAINS=$(ITD_FIGURES_CHAINS) openroad -threads 1 -exit -no_splash scripts/integration_figures.tcl
