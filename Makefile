@@ -63,9 +63,12 @@ ITD_SCAN_DB ?= $(ITD_RESULTS)/6_final.odb
 scan-sim:
 	bash scripts/scan_shift_sim.sh $(ITD_SCAN_DB) $(ITD_RESULTS)/scan_chains.tsv
 
-# pins, supply pins, grid layers and scan chains of a routed database, for the integration notes
+# figures of the integration notes: pins, supply pins, grid and scan chains of a routed
+# database, then the sign-off figures of its report
 ITD_FIGURES_DB ?= $(ITD_RESULTS)/6_final.odb
 ITD_FIGURES_CHAINS ?= $(ITD_RESULTS)/scan_chains.tsv
+ITD_FIGURES_REPORT ?= build/signoff/itd/report.json
 
 integration-figures:
 	ITD_DB=$(ITD_FIGURES_DB) ITD_CHAINS=$(ITD_FIGURES_CHAINS) openroad -threads 1 -exit -no_splash scripts/integration_figures.tcl
+	$(PYTHON) scripts/integration_signoff.py $(ITD_FIGURES_REPORT)

@@ -10,11 +10,12 @@ description (Chegutu-ITD interface), and its floorplan and budgets are
 derived in the specification (Chegutu-ITD specification).
 
 Every measured figure below comes from run N of 2026-12-24-signoff, ``make
-signoff`` of commit 705eb17 from a clean checkout, which gave SIGNOFF PASS. Figures of
-the routed database (pins, supply pins, grid and scan chains) were printed by
-``make integration-figures`` on the run's ``6_final.odb`` and
-``scan_chains.tsv``. Timing, power, IR drop, DRC and LVS figures are those of
-the run's sign-off report (``build/signoff/itd/report.json``).
+signoff`` of commit 705eb17 from a clean checkout, which gave SIGNOFF PASS.
+``make integration-figures`` printed the pin, track, supply-pin, grid and
+scan-chain figures from the run's ``6_final.odb`` and ``scan_chains.tsv``,
+and the power, IR drop, clock, slack, wire, DRC and LVS figures from the
+run's sign-off report (``build/signoff/itd/report.json``) and the IR check's
+log. The abstract and the timing models are the run's hand-off views.
 
 Outline and orientation
 -----------------------
@@ -149,8 +150,8 @@ Signal wire lengths are those of the sign-off's routing check in run N, which
 also found no signal net above M7. The grid's layers, stripe counts and widths
 were read from the supply nets' special wires in the routed database, and its
 pitches are those of the flow's grid script. M3 carries the grid only as
-0.090 x 0.034 um pieces (5,835 on VDD and 5,844 on VSS) in the stacks from
-the M2 rails to the M5 straps.
+short pieces 0.034 um wide (5,835 on VDD and 5,844 on VSS) where the M2 rails
+connect up to the M5 straps.
 
 Power
 -----
@@ -238,7 +239,7 @@ Clock      Corner  At registers: mean, min, max (ps)    At macro clock pins: mea
 ``pclk``   FF      to be measured                       no macro on ``pclk``
 =========  ======  ===================================  ===================================
 
-The Liberty models of the hand-off views also carry ``min_clock_tree_path``
+The Liberty models of run N's hand-off views also carry ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs on both clock pins.
 
 Skew at the port registers
@@ -501,7 +502,8 @@ The GDS (``6_final.gds``), the DEF (``6_final.def``) and the chain order
 (``scan_chains.tsv``) stay beside the final database in
 ``build/itd/results/asap7/itd/base``.
 
-``make integration-figures`` prints the pin, pass-through band, track,
-supply-pin, grid and scan-chain figures of this document from a routed
-database (``ITD_FIGURES_DB``, default the final one) and its chain file
-(``ITD_FIGURES_CHAINS``).
+``make integration-figures`` prints the figures of this document from a
+routed database (``ITD_FIGURES_DB``, default the final one), its chain file
+(``ITD_FIGURES_CHAINS``) and its sign-off report (``ITD_FIGURES_REPORT``,
+default ``build/signoff/itd/report.json``). It fails when any of them is
+missing or lacks a figure.
