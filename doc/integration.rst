@@ -370,7 +370,8 @@ inputs settle within 2,000 ps after the shift edge and its outputs are
 strobed 2,000 ps before the next one, both counted from the mean register
 arrival. In run N the shift mode had 933.7 ps of setup slack at SS and the
 same hold slack as the functional mode (3.3 ps at FF). In functional mode
-the scan outputs follow the last flop of each chain.
+the scan outputs follow the last flop of each chain, and the scan ports keep
+half a period of external delay (588 ps on ``clk``, 5,000 ps on ``pclk``).
 
 ========  =======  =====  ================  ===========================
 Chain     Clock    Flops  ``scan_out``      Last flop (run N)
