@@ -420,8 +420,8 @@ Registers are at word addresses, and any other address, an unaligned one
 included, returns ``apb_pslverr`` and changes nothing. The block decides its
 response in the setup phase, so ``apb_prdata`` and ``apb_pslverr`` come from
 flops. When a master breaks the rules above, the block does what the table
-gives. The testbench drives every transfer by the rules, so these cases are
-not simulated.
+gives. The interface description states the first two rows, and the others
+follow from the register file's design.
 
 .. list-table::
    :header-rows: 1
