@@ -9,8 +9,8 @@ the write formatter. Its ports and registers are given in the interface
 description (Chegutu-ITD interface), and its floorplan and budgets are
 derived in the specification (Chegutu-ITD specification).
 
-Every measured figure below comes from run N of 2026-12-24-signoff, ``make
-signoff`` of commit 705eb17 from a clean checkout, which gave SIGNOFF PASS.
+Every measured figure below comes from run Q of 2026-12-25-closure, ``make
+signoff`` of commit 9900101 on a clean clone, which gave SIGNOFF PASS.
 ``make integration-figures`` printed the pin, track, supply-pin, grid and
 scan-chain figures from the run's ``6_final.odb`` and ``scan_chains.tsv``,
 and the power, IR drop, clock, slack, wire, DRC and LVS figures from the
@@ -42,7 +42,7 @@ Pins
 
 Each signal pin is a 0.084 x 0.024 um rectangle on M4 at the west and east
 edges, and 0.024 x 0.084 um on M5 at the north and south edges, at a pitch of
-at least 0.048 um. Positions in run N, from the south-west corner of the die:
+at least 0.048 um. Positions in run Q, from the south-west corner of the die:
 
 .. list-table::
    :header-rows: 1
@@ -57,27 +57,27 @@ at least 0.048 um. Positions in run N, from the south-west corner of the die:
      - M4
      - ``apb_*``
      - 89
-     - y 17.760 to 49.032
+     - y 21.840 to 49.032
    * - west
      - M4
      - ``pclk``
      - 1
-     - y 45.756
-   * - west
-     - M4
-     - ``presetn``
-     - 1
-     - y 46.188
+     - y 44.892
    * - west
      - M4
      - ``clk``
      - 1
-     - y 47.340
+     - y 44.940
+   * - west
+     - M4
+     - ``presetn``
+     - 1
+     - y 46.236
    * - west
      - M4
      - ``rst_n``
      - 1
-     - y 48.876
+     - y 47.532
    * - west
      - M4
      - ``wdb_in_valid``, ``wdb_in_data[255:0]``
@@ -87,7 +87,7 @@ at least 0.048 um. Positions in run N, from the south-west corner of the die:
      - M4
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
-     - y 70.032 to 115.992
+     - y 70.032 to 115.896
    * - east
      - M4
      - ``wdb_out_valid``, ``wdb_out_data[255:0]``
@@ -97,12 +97,12 @@ at least 0.048 um. Positions in run N, from the south-west corner of the die:
      - M5
      - ``smp_*``
      - 50
-     - x 47.088 to 71.160
+     - x 47.232 to 72.120
    * - south
      - M5
      - ``pri_*``
      - 42
-     - x 141.504 to 153.192
+     - x 140.448 to 152.760
    * - south
      - M5
      - ``ext_*``
@@ -117,7 +117,7 @@ Pass-through band
 ~~~~~~~~~~~~~~~~~
 
 The pin placer held the 257 pins of each end of the pass-through bus to a
-band of 19 um at mid-height (y 50.035 to 69.035 um), on both edges. In run N
+band of 19 um at mid-height (y 50.035 to 69.035 um), on both edges. In run Q
 they fill y 53.376 to 65.688 um, 12.3 um of it, in bit order on consecutive
 M4 tracks. ``wdb_in_valid`` and ``wdb_out_valid`` stand lowest at y 53.388,
 bit 0 follows at y 53.436 and bit 255 stands highest at y 65.676. Every bit
@@ -128,7 +128,7 @@ Layers
 ~~~~~~
 
 The block takes every layer from M1 to M9 over its whole outline, and the
-abstract of run N obstructs all of them, so no SoC route may pass over it.
+abstract of run Q obstructs all of them, so no SoC route may pass over it.
 Signals that cross its row must go around it, apart from the pass-through
 bus, which crosses inside the block.
 
@@ -136,17 +136,17 @@ bus, which crosses inside the block.
 Layer   Use inside the block                            Signal wire (um)
 ======  ==============================================  ======================
 M1      cell pins, supply rails on the row edges        0
-M2      signals, supply rails on the row edges          68,808
-M3      signals, grid vias                              120,795
-M4      signals, SRAM pins                              42,601
-M5      signals, straps 0.12 um at 5.4 um pitch         28,353
-M6      signals, straps 0.288 um at 5.4 um pitch        73,259
-M7      signals, straps 0.544 um at 10.8 um pitch       3,379
+M2      signals, supply rails on the row edges          71,928
+M3      signals, grid vias                              122,632
+M4      signals, SRAM pins                              40,890
+M5      signals, straps 0.12 um at 5.4 um pitch         26,367
+M6      signals, straps 0.288 um at 5.4 um pitch        74,114
+M7      signals, straps 0.544 um at 10.8 um pitch       2,156
 M8      grid, 6 stripes a net, 1.6 um at 21.6 um pitch  0
 M9      grid and supply pins, 11 stripes a net          0
 ======  ==============================================  ======================
 
-Signal wire lengths are those of the sign-off's routing check in run N, which
+Signal wire lengths are those of the sign-off's routing check in run Q, which
 also found no signal net above M7. The grid's layers, stripe counts and widths
 were read from the supply nets' special wires in the routed database, and its
 pitches are those of the flow's grid script. M3 carries the grid only as
@@ -156,7 +156,7 @@ connect up to the M5 straps.
 Power
 -----
 
-``VDD`` and ``VSS`` are the only supply pins. In run N each is eleven
+``VDD`` and ``VSS`` are the only supply pins. In run Q each is eleven
 vertical M9 stripes, 1.6 um wide, that run from y 1.071 to 117.999 um,
 1.071 um short of the north and south edges.
 
@@ -172,17 +172,17 @@ grid must connect to every stripe of both nets, because the block's IR drop
 was taken with each stripe held at the supply over its whole length.
 
 The power below is the sign-off's estimate at SS (0.63 V) on the bench's
-workload run in functional mode (35.47 us of simulated time, 1,639 nJ).
+workload run in functional mode (35.48 us of simulated time, 1,629 nJ).
 
 ===============================  ================
-Power at the workload, SS        Run N (mW)
+Power at the workload, SS        Run Q (mW)
 ===============================  ================
-clock network                    4.61
-sequential cells                 6.61
-combinational cells              8.60
+clock network                    4.62
+sequential cells                 6.63
+combinational cells              8.26
 SRAM macros                      26.39
-total                            46.20
-of which leakage                 1.51
+total                            45.90
+of which leakage                 1.48
 ===============================  ================
 
 At 0.63 V the total draws about 73 mA through each rail.
@@ -196,14 +196,14 @@ supply, so the SoC's grid must keep its drop from the supply to those pins
 within the remainder.
 
 ======  ==============================  ==============  ==================================
-Rail    Block from its M9 pins (run N)  Limit           Left for the SoC grid to the pins
+Rail    Block from its M9 pins (run Q)  Limit           Left for the SoC grid to the pins
 ======  ==============================  ==============  ==================================
-VDD     1.17% (7.39 mV)                 2% (12.6 mV)    0.83% (5.21 mV)
-VSS     1.21% (7.64 mV)                 2% (12.6 mV)    0.79% (4.96 mV)
+VDD     1.17% (7.38 mV)                 2% (12.6 mV)    0.83% (5.22 mV)
+VSS     1.21% (7.63 mV)                 2% (12.6 mV)    0.79% (4.97 mV)
 ======  ==============================  ==============  ==================================
 
 Both worst points lie at the register file ``u_detector/u_sm_mem``, at
-x 199.26 um, y 101.3 um (VDD) and 100.9 um (VSS), in run N. The SoC's share
+x 199.26 um, y 101.3 um (VDD) and 100.9 um (VSS), in run Q. The SoC's share
 holds at SS with the block drawing its workload current.
 
 Clocks
@@ -239,7 +239,7 @@ Clock      Corner  At registers: mean, min, max (ps)    At macro clock pins: mea
 ``pclk``   FF      to be measured                       no macro on ``pclk``
 =========  ======  ===================================  ===================================
 
-The Liberty models of run N's hand-off views also carry ``min_clock_tree_path``
+The Liberty models of run Q's hand-off views also carry ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs on both clock pins.
 
 Skew at the port registers
@@ -247,13 +247,13 @@ Skew at the port registers
 
 The registers on port paths must lie within 5% of the period of the mean
 arrival, 58.8 ps for ``clk`` and 500 ps for ``pclk``. The sign-off measured
-the largest offset from the mean in run N.
+the largest offset from the mean in run Q.
 
 =========  ===============  ========  ========  ========  ========
 Clock      Port registers   SS (ps)   TT (ps)   FF (ps)   Limit
 =========  ===============  ========  ========  ========  ========
-``clk``    689              22.8      20.8      21.4      58.8 ps
-``pclk``   170              13.9      12.3      11.1      500 ps
+``clk``    690              43.5      30.8      24.0      58.8 ps
+``pclk``   173              6.8       4.7       4.1       500 ps
 =========  ===============  ========  ========  ========  ========
 
 Port budgets
@@ -262,9 +262,9 @@ Port budgets
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. The SDC takes as reference the register
 whose arrival lies nearest that mean at every corner (``at_mean_arrival``,
-which sets ``-reference_pin`` on each input and output delay). In run N the
-sign-off measured the mean arrival of ``clk`` at 459.4 ps at SS, 341.9 ps at
-TT and 272.0 ps at FF, and that of ``pclk`` at 258.2, 186.4 and 144.7 ps,
+which sets ``-reference_pin`` on each input and output delay). In run Q the
+sign-off measured the mean arrival of ``clk`` at 450.5 ps at SS, 333.2 ps at
+TT and 264.0 ps at FF, and that of ``pclk`` at 256.1, 184.5 and 142.9 ps,
 from the clock edge at the port.
 
 ======================  ===========================  ===============================
@@ -295,7 +295,7 @@ them comes out of the SoC's side. A neighbour clocked later than the mean
 loses the difference from its 530, 470 or 640 ps on an input, and one clocked
 earlier loses it from its share on an output. On the opposite paths the
 difference adds to the hold time that the SoC's own wiring must cover. The block's mean arrival
-falls from SS to FF by about 40% (459.4 to 272.0 ps in run N), so a SoC tree
+falls from SS to FF by about 40% (450.5 to 264.0 ps in run Q), so a SoC tree
 that matches it at one corner only leaves the difference at the other. The
 same holds for ``pclk`` and the APB, where the 5,000 ps budgets leave ample
 room.
@@ -342,8 +342,12 @@ the east stage on schedule, two cycles after it entered, and the last beat
 stays on the outputs, so a reset cannot cut a sector on this bus.
 
 Both stages are on scan chains 3 to 5, so the bus carries scan data while
-the chains shift. In run N the worst output setup slack of the block at SS,
-185.6 ps, is on ``wdb_out_data[100]``.
+the chains shift.
+
+In run Q the block's worst setup path at SS is ``wdb_in_valid`` into the
+clock gate of the west stage, with 19.0 ps of slack, so the SoC must keep
+that input within its 640 ps. The worst output setup slack at SS, 204.0 ps,
+is on ``wdb_out_data[97]``.
 
 Scan
 ----
@@ -368,28 +372,28 @@ Sign-off times these two modes only. Capture, with ``test_mode`` high and
 ``scan_en`` low, has no constraint mode of its own. In shift the tester's
 inputs settle within 2,000 ps after the shift edge and its outputs are
 strobed 2,000 ps before the next one, both counted from the mean register
-arrival. In run N the shift mode had 933.7 ps of setup slack at SS and the
+arrival. In run Q the shift mode had 939.3 ps of setup slack at SS and the
 same hold slack as the functional mode (3.3 ps at FF). In functional mode
 the scan outputs follow the last flop of each chain, and the scan ports keep
 half a period of external delay (588 ps on ``clk``, 5,000 ps on ``pclk``).
 
 ========  =======  =====  ================  ===========================
-Chain     Clock    Flops  ``scan_out``      Last flop (run N)
+Chain     Clock    Flops  ``scan_out``      Last flop (run Q)
 ========  =======  =====  ================  ===========================
-0         pclk     211    inverted          ``u_apb_regs``
-1         clk      1,249  inverted          ``u_frontend/u_fetch``
-2         clk      1,249  inverted          ``u_frontend/u_fetch``
-3         clk      1,250  true              ``u_wdb_pipe``
-4         clk      1,249  inverted          ``u_wdb_pipe``
-5         clk      1,250  true              ``u_frontend/u_load``
-6         clk      1,249  inverted          ``u_frontend/u_load``
-7         clk      1,250  true              ``u_frontend/u_load``
+0         pclk     214    true              ``u_apb_regs``
+1         clk      1,254  true              ``u_frontend/u_interp_b``
+2         clk      1,255  inverted          ``u_frontend/u_fetch``
+3         clk      1,255  inverted          ``u_wdb_pipe``
+4         clk      1,255  inverted          ``u_wdb_pipe``
+5         clk      1,255  inverted          ``u_frontend/u_load``
+6         clk      1,255  inverted          ``u_frontend/u_load``
+7         clk      1,255  inverted          ``u_frontend/u_fetch``
 ========  =======  =====  ================  ===========================
 
-The eight chains hold 8,957 flops. A load of the longest chain takes 1,250
-shift cycles, 12.5 us at 100 MHz. The scan shift simulation of run N's final
-netlist flushed every chain (``SCAN PASS: 8 chains, longest 1250 flops,
-11555 bits checked``).
+The eight chains hold 8,998 flops. A load of the longest chain takes 1,255
+shift cycles, 12.55 us at 100 MHz. The scan shift simulation of run Q's final
+netlist flushed every chain (``SCAN PASS: 8 chains, longest 1255 flops,
+11594 bits checked``).
 
 The flow stitches the chains by location after global placement, chain 0
 through the ``pclk`` flops and chains 1 to 7 through seven bands of ``clk``
@@ -463,17 +467,14 @@ Estimates and open items
   analysis, without the workload's activity, gave 2.41% on VDD in run K of
   2026-12-24-first-pass.
 * DRC ran the kit's deck on 58 of the die's 288 windows that the tool samples,
-  with the 19 rules that stock blocks also break left out (34,934 markers in
-  run N). The full die has not been checked.
+  with the 18 rules that stock blocks also break left out (34,767 markers in
+  run Q). The full die has not been checked.
 * The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'
-  pins without extracting devices (0 shorts, 0 of 55,554 nets open), and the
-  SRAMs in DRC and LVS are black boxes taken as their LEF pins.
-* The timing margins left by the ECO are thin, 4.1 ps of setup at SS and
-  3.3 ps of hold at FF.
+  pins without extracting devices (0 shorts, 0 of 55,288 nets open in run Q),
+  and the SRAMs in DRC and LVS are black boxes taken as their LEF pins.
+* The hold margin at FF is thin, 3.3 ps in run Q after the ECO's one swap,
+  and the worst setup slack at SS is 19.0 ps.
 * The insertion delays of the clock table above are still to be measured.
-* Run N was built from commit 705eb17, before the changes to the timing loop
-  and to the CMD check of the register file. The interface rules above are
-  those of the current RTL.
 
 Hand-off views
 --------------
