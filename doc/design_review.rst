@@ -7,8 +7,8 @@ failing case that they worked through by reading and arithmetic. The plan
 was then fixed. The last column names the testbench run or flow run that
 covers the fix, and the status column says whether that run has been made on
 the current design and what it showed. "Passed on the RTL" refers to the
-bench runs of the sign-off's bench check on commit 345c806 or later, all
-eight of which pass.
+bench runs of the sign-off's bench check on commit 2772611 or later, all
+nine of which pass.
 
 Operation
 ---------
@@ -229,8 +229,8 @@ stood.
      - A CMD write whose ``apb_pwdata`` changes between the setup and access phases, which APB4 forbids, could issue code 0 after the check of a valid code. The core started nothing and STATUS.BUSY stayed set until ``rst_n``.
      - minor
      - Fixed with S1. The check, the response and the issued code all come from the setup phase (interface, Registers).
-     - bench test of CMD writes whose data or strobes change between the phases
-     - see the run record of the closure
+     - bench run ``cmd_phases``: 15 CMD writes whose data or strobes change between the phases, each checked for its response, its command and BUSY clearing, then a legal LOAD and pass
+     - fixed. The run passes on the RTL. On the previous register file it fails: a valid code followed by 0 gets no interrupt and BUSY stays set, and every later command is rejected (run record 2026-12-25-closure)
 
 The same reading found these to hold, and they were not run as cases of
 their own: the 12-cycle latency stage by stage, the look-ahead adding no

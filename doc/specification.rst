@@ -389,11 +389,14 @@ The block is a 2:1 rectangle, long side east-west, with its core sized so
 that the synthesized cell area plus the macro area fills 54% of it. The
 macros take 8,676 um2 (two 33.25 x 84.0 um sample macros, two
 16.72 x 84.0 um prior macros and one 8.36 x 33.6 um register file). The RTL
-is frozen at commit 5e600eb (``EQ_TAPS`` 4, with the first-pass search of the
+was frozen at commit 5e600eb (``EQ_TAPS`` 4, with the first-pass search of the
 timing error detector), and every later RTL change names in its commit the
 report, review finding or failing test that calls for it. The outline was
 fixed at that freeze from the flow's synthesis of the frozen RTL, which gives
-6,191.1 um2 of standard cells (46,955 cells).
+6,191.1 um2 of standard cells (46,955 cells). The RTL changed after the freeze
+for review cases S1, S2 and F3 (commit 644cbf3) and for the search readout
+path that the change of S1 lengthened (commits 9900101 and 2772611). The
+outline stays as frozen, and its cell-area figure is not derived again.
 The core height is the smallest multiple of the 0.27 um row that holds
 (6,191.1 + 8,675.9) / 0.54 = 27,531 um2 in a 2:1 die with a 1.08 um ring.
 
@@ -452,7 +455,20 @@ pins at a 0.144 um pitch on M4 can be reached without crossing a column of
 strap vias. The two pass-through stages are fenced in the west and east
 columns, in a 36 um band at mid-height, so that the long wire is the
 stage-to-stage path. Each fence also holds the port and hold buffers of its
-stage. Pins
+stage.
+
+The timing loop (``u_frontend/u_loop`` with its search) is held by an
+inclusive region through global placement, in the front-end strip under the
+mouth of the sample channel, from the west sample macro's halo to the east
+sample macro's east edge (x 48.3 to 108.8 um and y 1.1 to 31.9 um from the
+die's south-west corner). That is where its neighbours in the phase
+loop meet, the equalizer in the strip and the fetch at the foot of the
+channel. Without it the placer spread the search about 45 um east of the
+strip and put the loop filter 50 um up the channel, and the readout path
+crossed both, with its launch clock on a gated leaf about 100 ps later than
+its capture clock. The region is released once global placement ends,
+because repair and tree buffers on the loop's nets join no group and the
+legalizer could not move them out of a region 31 um tall. Pins
 are placed by edge: clocks, resets, APB, scan and the pass-through input on
 the west edge, the pass-through output on the east edge, the sample stream on
 the north edge and the prior and extrinsic streams on the south edge. The
