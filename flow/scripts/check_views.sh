@@ -12,12 +12,13 @@ sdc=$(cd "$here/../sdc" && pwd)
 mkdir -p "$reports"
 rm -f "$reports"/*.tsv
 
+# the flow's SDC is read in openroad from the database, the hand-off views in OpenSTA
 read_back() {
-  local table=$1 corner=$2
-  shift 2
+  local table=$1 corner=$2 tool=$3
+  shift 3
   local libs="ITD_${corner^^}_LIBS"
   if ! env ITD_LIBS="${!libs}" ITD_TABLE="$reports/$table.tsv" "$@" \
-      sta -no_init -no_splash -threads 1 -exit "$here/views_timing.tcl" >"$reports/$table.log" 2>&1; then
+      $tool -no_init -no_splash -threads 1 -exit "$here/views_timing.tcl" >"$reports/$table.log" 2>&1; then
     echo "views check: $table stopped, see $reports/$table.log"
     return 1
   fi
@@ -37,12 +38,12 @@ start() {
 
 for corner in ss ff; do
   for mode in func shift; do
-    start "flat_${mode}_${corner}_flow" $corner ITD_SDC_KIND=flow ITD_SDC="$sdc/itd_$mode.sdc" \
-      ITD_NETLIST="$results/6_final.v" ITD_SPEF="$results/6_final.spef"
-    start "flat_${mode}_${corner}_handoff" $corner ITD_SDC_KIND=handoff ITD_SDC="$views/itd_${mode}_$corner.sdc" \
+    start "flat_${mode}_${corner}_flow" $corner openroad ITD_SDC_KIND=flow ITD_SDC="$sdc/itd_$mode.sdc" \
+      ITD_DB="$results/6_final.odb" ITD_SPEF="$results/6_final.spef"
+    start "flat_${mode}_${corner}_handoff" $corner sta ITD_SDC_KIND=handoff ITD_SDC="$views/itd_${mode}_$corner.sdc" \
       ITD_NETLIST="$views/itd.v" ITD_SPEF="$views/itd.spef"
   done
-  start "model_func_${corner}" $corner ITD_SDC_KIND=handoff ITD_SDC="$views/itd_func_$corner.sdc" \
+  start "model_func_${corner}" $corner sta ITD_SDC_KIND=handoff ITD_SDC="$views/itd_func_$corner.sdc" \
     ITD_NETLIST="$views/itd.v" ITD_MODEL="$views/itd_$corner.lib" ITD_MODEL_MIN="$views/itd_${corner}_min.lib"
 done
 while [ "$running" -gt 0 ]; do

@@ -1,7 +1,7 @@
 # worst setup and hold of every port group and between registers, in one OpenSTA
-# session of one mode and corner: the flat block (ITD_NETLIST, ITD_SPEF) or its timing
-# model (ITD_MODEL, early delays in ITD_MODEL_MIN) under the SDC named by ITD_SDC,
-# written to ITD_TABLE
+# session of one mode and corner: the flat block (ITD_NETLIST or ITD_DB, with ITD_SPEF)
+# or its timing model (ITD_MODEL, early delays in ITD_MODEL_MIN) under the SDC named by
+# ITD_SDC, written to ITD_TABLE
 suppress_msg 1010 1212
 foreach file $::env(ITD_LIBS) {
   read_liberty $file
@@ -12,6 +12,13 @@ if {[info exists ::env(ITD_MODEL)]} {
   read_liberty -max $::env(ITD_MODEL)
   read_liberty -min $::env(ITD_MODEL_MIN)
   read_model_top $::env(ITD_NETLIST) [file rootname $::env(ITD_TABLE)].v
+} elseif {[info exists ::env(ITD_DB)]} {
+  # The flow's SDC takes its mean register arrival without the SRAM clock pins, which it
+  # finds in the database, so it is read in openroad from the database as the flow reads it.
+  # In OpenSTA alone the SRAM pins join the mean, and at FF in run S of 2026-12-25-closure
+  # that moved the reference register by 1.1 ps.
+  read_db $::env(ITD_DB)
+  read_spef $::env(ITD_SPEF)
 } else {
   read_verilog $::env(ITD_NETLIST)
   link_design itd
