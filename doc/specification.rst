@@ -522,6 +522,93 @@ ahead of the register mean at the slow corner, so that the macro inputs gain
 hold margin and the read paths gain setup margin. ``pclk`` has its own tree
 in the west column.
 
+Insertion delay and hold buffers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The figures below are timed on the routed block with its extracted
+parasitics and propagated clocks, in a session of its own for each corner,
+because with several corners loaded OpenSTA mixes their clock latencies.
+They come from ``make clock-insertion`` and ``make hold-buffers`` on the
+final database of run S of 2026-12-25-closure, ``make signoff`` of commit
+2ccdc9b on a clean clone. That run stopped at the check of the hand-off
+views before the sign-off itself ran, so it has no sign-off verdict.
+
+The insertion delay runs from the clock port to each register or SRAM clock
+pin in functional mode. Each arrival is taken midway between the early and
+the late arrival, so the 5% derates of the constraints cancel. The levels
+count every buffer on the way, from the port buffer to the SRAM clock
+buffer, and the clock gates are counted apart.
+
+=====  ==========  ======  =====  =====  =====  =====  ========  ==========
+Clock  Pins        Corner  Count  Mean   Min    Max    Levels    Gate delay
+=====  ==========  ======  =====  =====  =====  =====  ========  ==========
+clk    registers   SS      8,804  450.5  394.7  494.4  7 to 11   30.1
+clk    registers   FF      8,804  263.7  235.5  294.6  7 to 11   15.2
+clk    SRAM        SS      6      411.4  390.4  437.7  9 to 10   none
+clk    SRAM        FF      6      243.1  229.7  260.0  9 to 10   none
+pclk   registers   SS      214    236.0  230.3  242.0  5 to 6    28.9
+pclk   registers   FF      214    126.6  123.3  130.2  5 to 6    14.4
+=====  ==========  ======  =====  =====  =====  =====  ========  ==========
+
+Times are in ps, and the gate delay is the mean over the gated registers.
+The ``clk`` tree has 971 buffers and 24 clock gates, and the ``pclk`` tree
+79 buffers and 20 clock gates. 8,316 of the ``clk`` registers and 166 of the
+``pclk`` registers are behind one gate, and none is behind two. Of the mean
+``clk`` register delay, the buffers take 367.5 ps at SS and 197.2 ps at FF
+(9.2 levels on average), and the wires 54.4 ps and 52.1 ps.
+
+Each SRAM clock pin is driven by its own BUFx24, whose cell delay is 43 to
+65 ps at SS and 24 to 36 ps at FF. With the wire from its tree net, it adds
+52 to 99 ps at SS to that net's arrival. The SRAM pins arrive 13 to 60 ps
+ahead of the register mean at SS and 4 to 34 ps ahead at FF. The two pins of
+the register file ``u_detector/u_sm_mem`` are the late ones, 13 ps ahead at
+SS, and the tree builder had already placed them 33 and 38 ps past their
+412 ps target on estimated wires. These figures rest on the typical-only
+SRAM models and are estimates.
+
+Hold repair inserted 3,828 buffers after the tree and 345 after global
+routing, every one a BUFx2_ASAP7_75t_R of 0.0729 um2, 304.2 um2 in all.
+Repair names each of them ``hold<N>``, and the stage is that of the first
+database that holds it. Each buffer is classed by the endpoint of the worst
+hold path through it at FF, timed as the flow repaired it, with ``scan_en``
+and ``test_mode`` free. The buffers sit on the paths to 2,397 endpoints, up
+to seven on one path.
+
+============  =====  =====  ===========  =====  =====
+Stage         SI     D      SRAM input   Other  Total
+============  =====  =====  ===========  =====  =====
+after tree    2,394  1,233  201          0      3,828
+global route  237    86     22           0      345
+============  =====  =====  ===========  =====  =====
+
+The skew is the capture minus the launch clock arrival at FF. For a path
+from an input port, the launch arrival is that of the register which the
+constraints name as the port's reference. The nominal skew takes each
+arrival midway between early and late. The skew as timed is that of the
+hold check, the late capture less the early launch arrival and less the
+reconvergence credit.
+
+================  =====  =====  =====  =====  =====  ====
+Skew (ps)         < 0    0-10   10-25  25-50  50-75  > 75
+================  =====  =====  =====  =====  =====  ====
+nominal, tree     2,027  1,258  508    35     0      0
+nominal, route    155    117    68     5      0      0
+as timed, tree    27     668    1,981  1,055  97     0
+as timed, route   0      31     165    139    10     0
+================  =====  =====  =====  =====  =====  ====
+
+The nominal skew on these paths is at most 30 ps, and the hold check sees
+at most 66 ps, because the derates act on the parts of the two clock paths
+that are not shared. Between registers they add 21 ps on average and up to
+37 ps. 2,236 buffers sit between registers whose clocks pass through
+different clock gates, or through a gate on one side only, and 2,010 of them
+are in front of scan inputs, where a chain stitched by placement crosses
+from one branch of the tree to another. 1,270 sit on paths from input ports,
+whose minimum input delay is zero against the reference register, and 905
+of these are on ``wdb_in_data``. 667 sit between registers behind the same
+gates. The 223 in front of SRAM inputs, 182 of them at ``u_sm_mem``, rest on
+the typical-only models, so their count is an estimate.
+
 Port drivers and loads
 ~~~~~~~~~~~~~~~~~~~~~~
 
