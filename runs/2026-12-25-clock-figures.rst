@@ -103,3 +103,95 @@ seen to fail. No output port ended a hold path here, so that branch of the
 skew measure is untried. The SRAM models are typical only, at every corner,
 so the SRAM rows and the 512 buffers at SRAM inputs are estimates. The TT
 corner was not timed.
+
+Run S
+-----
+
+The same targets ran at commit 763e7cb, whose two scripts are those of
+74b1b20, on a copy of the results of run S of 2026-12-25-closure (``make
+signoff`` of commit 2ccdc9b on a clean clone) in ``build/itd``: its
+``6_final.odb`` after the timing ECO, ``6_final.spef``, ``4_cts.odb``,
+``5_1_grt.odb``, ``scan_chains.tsv`` and the logs of the tree, global routing
+and ECO. The copies matched the originals by SHA-256. Each target ran alone
+with four threads::
+
+    make hold-buffers
+    make clock-insertion
+
+=========================  ==========  ============================
+Target                     Wall time   Sessions
+=========================  ==========  ============================
+``make hold-buffers``      4 min 13 s  one, at FF (245 s in script)
+``make clock-insertion``   1 min 13 s  SS (32 s) and FF (29 s)
+=========================  ==========  ============================
+
+Run S has no sign-off verdict. Its ``make signoff`` stopped in ``make
+views``, because the hand-off SDC read back in functional mode at FF gave
+port-path slacks 1.12 to 1.15 ps off the flow SDC's on every ``clk`` port
+group, against a limit of 1 ps (``views check: FAIL``, 20 lines), so the
+sign-off itself never started and wrote no report. The worst slacks that the
+sessions printed, setup +22.30 ps at SS and hold +7.21 ps at FF, agree with
+the ECO's (``setup +22.3 ps at slow, hold +7.2 ps at fast``, no cell
+swapped), and could not be held against sign-off's. The integration notes
+were not refreshed from run S for that reason, while the Clock tree section
+of the specification carries its figures with that caveat.
+
+Both repairs are whole in the final database, and every path again left
+exactly the hold uncertainty beside the capture clock, the hold time and the
+credit::
+
+    stage from 4_cts.odb and 5_1_grt.odb, repair printed 3828 and 345 inserted
+    skew from -32.8 to 29.8 ps, as timed from -5.1 to 66.0 ps, hold uncertainty 8.0 ps
+    [INFO FLW-0991] hold buffers: 4173 in 245 s, 304.21 um2, report in build/itd/reports/asap7/itd/base/hold_buffers.rpt
+    [INFO FLW-0993] clock insertion: 9024 clock pins at slow in 32 s, report in build/itd/reports/asap7/itd/base/clock_insertion_ss.rpt
+    [INFO FLW-0993] clock insertion: 9024 clock pins at fast in 29 s, report in build/itd/reports/asap7/itd/base/clock_insertion_ff.rpt
+
+At SS the report reads::
+
+    clock  sinks      count    mean     min     max        levels  gated  gate cells  buffers   wires
+    clk    register    8804   450.5   394.7   494.4    7-11 (9.2)   8316        30.1    367.5    54.4
+    clk    macro          6   411.4   390.4   437.7    9-10 (9.3)      0           -    307.8    52.5
+    pclk   register     214   236.0   230.3   242.0     5-6 (5.2)    166        28.9    186.2    27.3
+
+==========================================  ==============  ==============
+Figure                                      Run N           Run S
+==========================================  ==============  ==============
+worst setup at SS, hold at FF (ps)          +4.12, +3.27    +22.30, +7.21
+clock pins reached                          8,963           9,024
+``clk`` registers at SS, mean (min-max)     459 (421-505)   451 (395-494)
+``clk`` registers at FF, mean (min-max)     272 (248-299)   264 (236-295)
+``clk`` SRAM pins at SS, mean (min-max)     413 (403-425)   411 (390-438)
+``pclk`` registers at SS, mean (min-max)    258 (253-272)   236 (230-242)
+``pclk`` registers at FF, mean (min-max)    145 (141-156)   127 (123-130)
+SRAM pins ahead of the mean at SS           35 to 57        13 to 60
+tree buffers, ``clk`` and ``pclk``          990, 81         971, 79
+hold buffers after the tree                 3,930           3,828
+hold buffers after global routing           458             345
+hold buffer area (um2)                      319.89          304.21
+nominal skew (ps)                           -50.9 to 45.6   -32.8 to 29.8
+skew as timed (ps)                          -23.7 to 80.4   -5.1 to 66.0
+buffers on port paths                       1,548           1,270
+buffers at SRAM inputs                      512             223
+==========================================  ==============  ==============
+
+The insertion delays are in ps. Both ``u_sm_mem`` pins arrive only 13 ps
+ahead of the register mean at SS. The tree builder had hung them on
+``clknet_1_1_0_clk_regs`` already past their target on estimated wires::
+
+    [INFO FLW-0931] cts: u_detector/u_sm_mem/u_macro/wclk by clkbuf_macro_0 on clknet_1_1_0_clk_regs, pin at 445 ps against a target of 412 ps
+    [INFO FLW-0931] cts: u_detector/u_sm_mem/u_macro/rclk by clkbuf_macro_1 on clknet_1_1_0_clk_regs, pin at 450 ps against a target of 412 ps
+
+The worst skew as timed is again a scan path, from
+``u_frontend/u_equalizer/tap[1].product_b[3]`` behind a gate to
+``u_prior_buf/remaining[7]/SI`` on the ungated tree at 11 levels, with a
+nominal skew of 29.2 ps, 66.0 ps as timed (3.2 ps credit) and four hold
+buffers. The 46 buffers on paths into load slot 1
+(``u_frontend/u_load/slot_regs[1]``) see at most 10.0 ps nominal and
+24.1 ps as timed.
+
+The checks of the scripts on bad input were not repeated on run S. The
+endpoint count, the buffers on one path, the port groups, the derates between
+registers and the ranges at the SRAM pins in the specification were counted
+from ``hold_buffers.tsv`` and the two ``clock_insertion`` tables, which the
+scripts wrote but did not sum. The SRAM models are still typical only, and
+TT was not timed.
