@@ -530,8 +530,7 @@ parasitics and propagated clocks, in a session of its own for each corner,
 because with several corners loaded OpenSTA mixes their clock latencies.
 They come from ``make clock-insertion`` and ``make hold-buffers`` on the
 final database of run S of 2026-12-25-closure, ``make signoff`` of commit
-2ccdc9b on a clean clone. That run stopped at the check of the hand-off
-views before the sign-off itself ran, so it has no sign-off verdict.
+2ccdc9b on a clean clone, the signed-off database.
 
 The insertion delay runs from the clock port to each register or SRAM clock
 pin in functional mode. Each arrival is taken midway between the early and

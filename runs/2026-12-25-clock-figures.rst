@@ -125,16 +125,11 @@ Target                     Wall time   Sessions
 ``make clock-insertion``   1 min 13 s  SS (32 s) and FF (29 s)
 =========================  ==========  ============================
 
-Run S has no sign-off verdict. Its ``make signoff`` stopped in ``make
-views``, because the hand-off SDC read back in functional mode at FF gave
-port-path slacks 1.12 to 1.15 ps off the flow SDC's on every ``clk`` port
-group, against a limit of 1 ps (``views check: FAIL``, 20 lines), so the
-sign-off itself never started and wrote no report. The worst slacks that the
-sessions printed, setup +22.30 ps at SS and hold +7.21 ps at FF, agree with
-the ECO's (``setup +22.3 ps at slow, hold +7.2 ps at fast``, no cell
-swapped), and could not be held against sign-off's. The integration notes
-were not refreshed from run S for that reason, while the Clock tree section
-of the specification carries its figures with that caveat.
+The sessions printed setup +22.30 ps at SS and hold +7.21 ps at FF, the
+ECO's figures (``setup +22.3 ps at slow, hold +7.2 ps at fast``, no cell
+swapped). Run S's whole sign-off run, made by hand once its views check was
+corrected (run record 2026-12-25-closure), gave setup +22.3 ps at SS and hold
++7.2 ps at FF as well.
 
 Both repairs are whole in the final database, and every path again left
 exactly the hold uncertainty beside the capture clock, the hold time and the

@@ -179,3 +179,53 @@ without taps and fill.
      - 
      - 55,017 placed
      - 7,878.4
+   * - 2026-12-25-closure (run P)
+     - 644cbf3, ``make signoff`` on a clean clone
+     - stopped in the tree's timing repair
+     - -68.0 (tree repair, iteration 720)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 2026-12-25-closure (run Q)
+     - 9900101, ``make signoff`` on a clean clone
+     - flow, timing ECO (1 swap), views, whole sign-off run: SIGNOFF PASS, own scripts pass
+     - +19.0 (sign-off)
+     - 0
+     - +3.3 (sign-off)
+     - 0
+     - 0 (router); 0 (deck, sampled windows)
+     - 54,758 placed
+     - 7,877.8
+   * - 2026-12-25-closure (run R)
+     - 2772611, ``make signoff`` on a clean clone
+     - stopped at detailed routing
+     - +0.2 (global route)
+     - 0
+     - +15.0 margin met (global route)
+     - 0
+     - 
+     - 4,410 hold buffers after the tree
+     - 
+   * - 2026-12-25-closure (region trial)
+     - 77fe3a6 on run R's synthesis, four threads
+     - global route
+     - +0.8 (global route)
+     - 0
+     - +15.0 margin met (global route)
+     - 0
+     - 
+     - 3,828 hold buffers after the tree
+     - 
+   * - 2026-12-25-closure (run S)
+     - 2ccdc9b, ``make signoff`` on a clean clone; views and sign-off by hand at 4fdfa52
+     - flow, timing ECO (no swap), views, whole sign-off run, own scripts pass
+     - +22.3 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - 0
+     - 0 (router); 0 (deck, sampled windows)
+     - 54,347 placed
+     - 7,837.5
