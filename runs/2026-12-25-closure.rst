@@ -192,3 +192,12 @@ IR drop VDD / VSS               1.17/1.21%  1.17/1.21%  1.17/1.31%
 power at the workload, SS       46.2 mW     45.9 mW     46.0 mW
 Vt mix SLVT / RVT               22.6/65.6%  21.7/66.9%  22.1/67.1%
 ==============================  ==========  ==========  ==========
+
+With the new record committed (commit 5b5dc62), the whole sign-off run on
+run S's database printed::
+
+    PASS  faults       4 of 4 items passed, 660 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS itd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``.ci/run`` on a clean clone of commit 5b5dc62 passed in 836 s.
