@@ -19,7 +19,8 @@ signoff` of commit 2ccdc9b from a clean checkout), without the power grid.
 
 ## Status
 
-The block is **signed off** at commit 2ccdc9b and later. The RTL was frozen
+The block is **signed off** from run S, whose last whole sign-off run is
+named below. The RTL was frozen
 at commit 5e600eb and changed after the freeze for review cases S1, S2 and F3
 and for the readout path that S1 lengthened (commits 644cbf3, 9900101 and
 2772611). The outline stays as frozen (die 238.14 x 119.07 um, core
