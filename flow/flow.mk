@@ -74,9 +74,9 @@ eco:
 	$(call orfs_run,flow/scripts/eco_vt.tcl,eco,$(ITD_RESULTS)/6_final_routed.odb,FLW-0984,ITD_SPEF=$(ITD_RESULTS)/6_final.spef ITD_ECO_SETUP_PS=$(ITD_ECO_SETUP_PS) ITD_ECO_HOLD_PS=$(ITD_ECO_HOLD_PS) ITD_OUT_DB=$(ITD_RESULTS)/6_final.odb ITD_OUT_DEF=$(ITD_RESULTS)/6_final.def ITD_OUT_V=$(ITD_RESULTS)/6_final.v)
 	$(ORFS) do-gds
 
-# hand-off views of the routed block: netlist, abstract, SPEF, an SDC of each mode and
-# corner with the register arrivals as numbers, and timing models at the slow and the
-# fast corner. Each is written in a session of its own, and all are read back in
+# hand-off views of the routed block: GDS after the ECO, netlist, abstract, SPEF, an SDC
+# of each mode and corner with the register arrivals as numbers, timing models at the
+# slow and the fast corner, and the scan chain order. Each is written in a session of its own, and all are read back in
 # OpenSTA against the flow's SDC and the flat block (flow/scripts/check_views.sh).
 ITD_VIEWS = $(ITD_WORK)/views
 ITD_VIEW_REPORTS = $(ITD_WORK)/reports/asap7/itd/base/views
@@ -100,7 +100,7 @@ endef
 
 .PHONY: views views-check
 views:
-	rm -rf $(ITD_VIEW_REPORTS) $(ITD_VIEWS)/*.sdc $(ITD_VIEWS)/*.lib
+	rm -rf $(ITD_VIEW_REPORTS) $(ITD_VIEWS)/*.sdc $(ITD_VIEWS)/*.lib $(ITD_VIEWS)/itd.gds $(ITD_VIEWS)/itd_scan_chains.tsv
 	mkdir -p $(ITD_VIEWS) $(ITD_VIEW_REPORTS)
 	$(call sdc_view,func,ss,slow)
 	$(call sdc_view,shift,ss,slow)
@@ -109,6 +109,8 @@ views:
 	$(call model_view,ss,slow,SLOW)
 	$(call model_view,ff,fast,FAST)
 	cp $(ITD_RESULTS)/6_final.spef $(ITD_VIEWS)/itd.spef
+	cp $(ITD_RESULTS)/6_final.gds $(ITD_VIEWS)/itd.gds
+	cp $(ITD_RESULTS)/scan_chains.tsv $(ITD_VIEWS)/itd_scan_chains.tsv
 	$(MAKE) --no-print-directory views-check
 
 views-check:
