@@ -9,13 +9,15 @@ the write formatter. Its ports and registers are given in the interface
 description (Chegutu-ITD interface), and its floorplan and budgets are
 derived in the specification (Chegutu-ITD specification).
 
-Every measured figure below comes from run Q of 2026-12-25-closure, ``make
-signoff`` of commit 9900101 on a clean clone, which gave SIGNOFF PASS.
-``make integration-figures`` printed the pin, track, supply-pin, grid and
-scan-chain figures from the run's ``6_final.odb`` and ``scan_chains.tsv``,
-and the power, IR drop, clock, slack, wire, DRC and LVS figures from the
-run's sign-off report (``build/signoff/itd/report.json``) and the IR check's
-log. The abstract and the timing models are the run's hand-off views.
+This is release 1.0. Every measured figure below comes from the release
+run of 2026-12-25-release, ``make signoff`` of commit 1c19483 on a clean
+clone, which gave SIGNOFF PASS. ``make integration-figures`` printed the
+pin, track, supply-pin, grid and scan-chain figures from the run's
+``6_final.odb`` and ``scan_chains.tsv``, and the power, IR drop, clock,
+slack, wire, DRC and LVS figures from the run's sign-off report
+(``build/signoff/itd/report.json``). ``make clock-insertion`` on the same
+database gave the insertion delays. The abstract and the timing models are
+the run's hand-off views.
 
 Outline and orientation
 -----------------------
@@ -42,7 +44,8 @@ Pins
 
 Each signal pin is a 0.084 x 0.024 um rectangle on M4 at the west and east
 edges, and 0.024 x 0.084 um on M5 at the north and south edges, at a pitch of
-at least 0.048 um. Positions in run Q, from the south-west corner of the die:
+at least 0.048 um. Positions in the release run are given from the
+south-west corner of the die:
 
 .. list-table::
    :header-rows: 1
@@ -52,62 +55,62 @@ at least 0.048 um. Positions in run Q, from the south-west corner of the die:
      - Layer
      - Ports
      - Pins
-     - Span along the edge (um)
+     - Pin centres along the edge (um)
    * - west
      - M4
      - ``apb_*``
      - 89
-     - y 21.840 to 49.032
-   * - west
-     - M4
-     - ``pclk``
-     - 1
-     - y 44.892
-   * - west
-     - M4
-     - ``clk``
-     - 1
-     - y 44.940
+     - y 6.444 to 49.020
    * - west
      - M4
      - ``presetn``
      - 1
-     - y 46.236
+     - y 7.692
    * - west
      - M4
      - ``rst_n``
      - 1
-     - y 47.532
+     - y 23.724
+   * - west
+     - M4
+     - ``pclk``
+     - 1
+     - y 29.772
+   * - west
+     - M4
+     - ``clk``
+     - 1
+     - y 48.444
    * - west
      - M4
      - ``wdb_in_valid``, ``wdb_in_data[255:0]``
      - 257
-     - y 53.376 to 65.688
+     - y 53.388 to 65.676
    * - west
      - M4
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
-     - y 70.032 to 115.896
+     - y 70.044 to 117.276
    * - east
      - M4
      - ``wdb_out_valid``, ``wdb_out_data[255:0]``
      - 257
-     - y 53.376 to 65.688
+     - y 53.388 to 65.676
    * - north
      - M5
      - ``smp_*``
      - 50
-     - x 47.232 to 72.120
+     - x 46.092 to 68.748
    * - south
      - M5
      - ``pri_*``
      - 42
-     - x 140.448 to 152.760
+     - x 138.108 to 153.468
    * - south
      - M5
      - ``ext_*``
      - 14
-     - x 176.112 to 176.760
+     - x 176.124 to 180.540
 
 The west edge holds 368 pins, the east edge 257, the north edge 50 and the
 south edge 56, which with the two supply pins makes the 733 ports of the
@@ -117,8 +120,8 @@ Pass-through band
 ~~~~~~~~~~~~~~~~~
 
 The pin placer held the 257 pins of each end of the pass-through bus to a
-band of 19 um at mid-height (y 50.035 to 69.035 um), on both edges. In run Q
-they fill y 53.376 to 65.688 um, 12.3 um of it, in bit order on consecutive
+band of 19 um at mid-height (y 50.035 to 69.035 um), on both edges. In the release
+run they fill y 53.376 to 65.688 um, 12.3 um of it, in bit order on consecutive
 M4 tracks. ``wdb_in_valid`` and ``wdb_out_valid`` stand lowest at y 53.388,
 bit 0 follows at y 53.436 and bit 255 stands highest at y 65.676. Every bit
 has the same height on the west and east edges, so the SoC can run the bus
@@ -128,7 +131,7 @@ Layers
 ~~~~~~
 
 The block takes every layer from M1 to M9 over its whole outline, and the
-abstract of run Q obstructs all of them, so no SoC route may pass over it.
+abstract of the release run obstructs all of them, so no SoC route may pass over it.
 Signals that cross its row must go around it, apart from the pass-through
 bus, which crosses inside the block.
 
@@ -136,17 +139,18 @@ bus, which crosses inside the block.
 Layer   Use inside the block                            Signal wire (um)
 ======  ==============================================  ======================
 M1      cell pins, supply rails on the row edges        0
-M2      signals, supply rails on the row edges          71,928
-M3      signals, grid vias                              122,632
-M4      signals, SRAM pins                              40,890
-M5      signals, straps 0.12 um at 5.4 um pitch         26,367
-M6      signals, straps 0.288 um at 5.4 um pitch        74,114
-M7      signals, straps 0.544 um at 10.8 um pitch       2,156
+M2      signals, supply rails on the row edges          71,571
+M3      signals, grid vias                              109,397
+M4      signals, SRAM pins                              50,313
+M5      signals, straps 0.12 um at 5.4 um pitch         23,512
+M6      signals, straps 0.288 um at 5.4 um pitch        67,203
+M7      signals, straps 0.544 um at 10.8 um pitch       1,496
 M8      grid, 6 stripes a net, 1.6 um at 21.6 um pitch  0
 M9      grid and supply pins, 11 stripes a net          0
 ======  ==============================================  ======================
 
-Signal wire lengths are those of the sign-off's routing check in run Q, which
+Signal wire lengths are those of the sign-off's routing check in the release
+run, which
 also found no signal net above M7. The grid's layers, stripe counts and widths
 were read from the supply nets' special wires in the routed database, and its
 pitches are those of the flow's grid script. M3 carries the grid only as
@@ -156,7 +160,8 @@ connect up to the M5 straps.
 Power
 -----
 
-``VDD`` and ``VSS`` are the only supply pins. In run Q each is eleven
+``VDD`` and ``VSS`` are the only supply pins. In the release run each is
+eleven
 vertical M9 stripes, 1.6 um wide, that run from y 1.071 to 117.999 um,
 1.071 um short of the north and south edges.
 
@@ -172,16 +177,16 @@ grid must connect to every stripe of both nets, because the block's IR drop
 was taken with each stripe held at the supply over its whole length.
 
 The power below is the sign-off's estimate at SS (0.63 V) on the bench's
-workload run in functional mode (35.48 us of simulated time, 1,629 nJ).
+workload run in functional mode (35.48 us of simulated time, 1,631 nJ).
 
 ===============================  ================
-Power at the workload, SS        Run Q (mW)
+Power at the workload, SS        Release run (mW)
 ===============================  ================
 clock network                    4.62
-sequential cells                 6.63
-combinational cells              8.26
+sequential cells                 6.66
+combinational cells              8.30
 SRAM macros                      26.39
-total                            45.90
+total                            45.97
 of which leakage                 1.48
 ===============================  ================
 
@@ -196,15 +201,17 @@ supply, so the SoC's grid must keep its drop from the supply to those pins
 within the remainder.
 
 ======  ==============================  ==============  ==================================
-Rail    Block from its M9 pins (run Q)  Limit           Left for the SoC grid to the pins
+Rail    Block from its M9 pins          Limit           Left for the SoC grid to the pins
 ======  ==============================  ==============  ==================================
-VDD     1.17% (7.38 mV)                 2% (12.6 mV)    0.83% (5.22 mV)
-VSS     1.21% (7.63 mV)                 2% (12.6 mV)    0.79% (4.97 mV)
+VDD     1.17% (7.36 mV)                 2% (12.6 mV)    0.83% (5.24 mV)
+VSS     1.31% (8.28 mV)                 2% (12.6 mV)    0.69% (4.32 mV)
 ======  ==============================  ==============  ==================================
 
-Both worst points lie at the register file ``u_detector/u_sm_mem``, at
-x 199.26 um, y 101.3 um (VDD) and 100.9 um (VSS), in run Q. The SoC's share
-holds at SS with the block drawing its workload current.
+The worst VDD point lies at the register file ``u_detector/u_sm_mem``
+(x 199.26 um, y 101.33 um), and the worst VSS point at the clock buffer
+``clkbuf_macro_1`` beside it (x 189.05 um, y 116.10 um), near the north edge
+of the detector. The SoC's share holds at SS with the block drawing its
+workload current.
 
 Clocks
 ------
@@ -219,52 +226,75 @@ Clock      Functional period     Shift period                  Relation
 Both clocks carry 35 ps of setup and 8 ps of hold uncertainty in every mode.
 The block was timed with each clock pin driven by a BUFx4, a leaf of the
 SoC's tree, and the SoC's leaf driver must be at least as strong. Each clock
-has its own tree inside the block, and each SRAM clock pin hangs on its own
-BUFx24 about 60 ps ahead of the register mean at SS (specification, Clock
-tree).
+has its own tree inside the block. Each SRAM clock pin hangs on a buffer of
+its own, set ahead of the register mean so that the SRAM inputs need fewer
+hold buffers (specification, Clock tree). The register file's two clock pins
+are only 13 ps ahead at SS in the release run, against the 60 ps that the
+specification plans.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The insertion delays from the ``clk`` and ``pclk`` pins have not been
-measured for this document yet. The table is kept for those figures, and no
-cell of it holds a value.
+``make clock-insertion`` measured the insertion delay from each clock pin
+of the release run's final database, one corner a session, with the flow's
+extracted parasitics. Each arrival is taken midway between the early and
+the late one. The macro figures rest on typical-only SRAM models and are
+estimates.
 
-=========  ======  ===================================  ===================================
-Clock      Corner  At registers: mean, min, max (ps)    At macro clock pins: mean, min, max (ps)
-=========  ======  ===================================  ===================================
-``clk``    SS      to be measured                       to be measured
-``clk``    FF      to be measured                       to be measured
-``pclk``   SS      to be measured                       no macro on ``pclk``
-``pclk``   FF      to be measured                       no macro on ``pclk``
-=========  ======  ===================================  ===================================
+=========  ======  ==========  ===================================  ===================================
+Clock      Corner  Registers   At registers: mean, min, max (ps)    At macro clock pins: mean, min, max (ps)
+=========  ======  ==========  ===================================  ===================================
+``clk``    SS      8,804       450.5, 394.7, 494.4                  411.4, 390.4, 437.7 (6 pins)
+``clk``    FF      8,804       263.7, 235.5, 294.6                  243.1, 229.7, 260.0 (6 pins)
+``pclk``   SS      214         236.0, 230.3, 242.0                  no macro on ``pclk``
+``pclk``   FF      214         126.6, 123.3, 130.2                  no macro on ``pclk``
+=========  ======  ==========  ===================================  ===================================
 
-The Liberty models of run Q's hand-off views also carry ``min_clock_tree_path``
-and ``max_clock_tree_path`` arcs on both clock pins.
+The ``clk`` tree has 971 buffers and 24 clock gates on the paths to these
+sinks, with 7 to 11 buffer levels from the port, and the ``pclk`` tree 79
+buffers and 20 clock gates. The macro clock pins stand ahead of the register
+mean by these amounts:
+
+======================================  ==========  ==========
+Macro clock pin                         SS (ps)     FF (ps)
+======================================  ==========  ==========
+``u_frontend/u_smp_mem_a``              60.0        34.0
+``u_frontend/u_smp_mem_b``              58.2        32.0
+``u_prior_buf/u_pri_mem_0``             45.3        25.1
+``u_prior_buf/u_pri_mem_1``             44.9        24.6
+``u_detector/u_sm_mem``, ``rclk``       13.4        4.3
+``u_detector/u_sm_mem``, ``wclk``       12.8        3.7
+======================================  ==========  ==========
+
+The Liberty models also carry ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on both clock pins, as ``write_timing_model``
+writes them. The views check does not compare them.
 
 Skew at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The registers on port paths must lie within 5% of the period of the mean
 arrival, 58.8 ps for ``clk`` and 500 ps for ``pclk``. The sign-off measured
-the largest offset from the mean in run Q.
+the largest offset from the mean in the release run.
 
 =========  ===============  ========  ========  ========  ========
 Clock      Port registers   SS (ps)   TT (ps)   FF (ps)   Limit
 =========  ===============  ========  ========  ========  ========
-``clk``    690              43.5      30.8      24.0      58.8 ps
-``pclk``   173              6.8       4.7       4.1       500 ps
+``clk``    689              44.0      35.7      31.0      58.8 ps
+``pclk``   174              6.1       4.6       3.6       500 ps
 =========  ===============  ========  ========  ========  ========
 
 Port budgets
 ~~~~~~~~~~~~
 
 Every port budget counts from the mean clock arrival at the block's
-registers, not from the clock pin. The SDC takes as reference the register
-whose arrival lies nearest that mean at every corner (``at_mean_arrival``,
-which sets ``-reference_pin`` on each input and output delay). In run Q the
-sign-off measured the mean arrival of ``clk`` at 450.5 ps at SS, 333.2 ps at
-TT and 264.0 ps at FF, and that of ``pclk`` at 256.1, 184.5 and 142.9 ps,
+registers, not from the clock pin. The flow's SDC takes as reference the
+register whose arrival lies nearest that mean at every corner
+(``at_mean_arrival``, which sets ``-reference_pin`` on each input and output
+delay), and the hand-off SDC of each corner carries that register's early
+and late arrival as numbers. In the release run the sign-off measured the
+mean arrival of ``clk`` at 450.5 ps at SS, 333.1 ps at TT and 263.7 ps at
+FF, and that of ``pclk`` at 236.0, 166.5 and 126.6 ps,
 from the clock edge at the port.
 
 ======================  ===========================  ===============================
@@ -295,7 +325,7 @@ them comes out of the SoC's side. A neighbour clocked later than the mean
 loses the difference from its 530, 470 or 640 ps on an input, and one clocked
 earlier loses it from its share on an output. On the opposite paths the
 difference adds to the hold time that the SoC's own wiring must cover. The block's mean arrival
-falls from SS to FF by about 40% (450.5 to 264.0 ps in run Q), so a SoC tree
+falls from SS to FF by about 40% (450.5 to 263.7 ps in the release run), so a SoC tree
 that matches it at one corner only leaves the difference at the other. The
 same holds for ``pclk`` and the APB, where the 5,000 ps budgets leave ample
 room.
@@ -344,10 +374,11 @@ stays on the outputs, so a reset cannot cut a sector on this bus.
 Both stages are on scan chains 3 to 5, so the bus carries scan data while
 the chains shift.
 
-In run Q the block's worst setup path at SS is ``wdb_in_valid`` into the
-clock gate of the west stage, with 19.0 ps of slack, so the SoC must keep
-that input within its 640 ps. The worst output setup slack at SS, 204.0 ps,
-is on ``wdb_out_data[97]``.
+In the release run the worst input setup path of the bus at SS is
+``wdb_in_valid`` into the clock gate of the west stage, with 57.4 ps of
+slack, so the SoC must keep that input within its 640 ps. The worst output
+setup slack at SS, 192.6 ps, is on ``wdb_out_valid``. The block's worst
+setup path at SS, 22.3 ps, lies inside the timing loop.
 
 Scan
 ----
@@ -372,28 +403,28 @@ Sign-off times these two modes only. Capture, with ``test_mode`` high and
 ``scan_en`` low, has no constraint mode of its own. In shift the tester's
 inputs settle within 2,000 ps after the shift edge and its outputs are
 strobed 2,000 ps before the next one, both counted from the mean register
-arrival. In run Q the shift mode had 939.3 ps of setup slack at SS and the
-same hold slack as the functional mode (3.3 ps at FF). In functional mode
+arrival. In the release run the shift mode had 940.4 ps of setup slack at
+SS and the same hold slack as the functional mode (7.2 ps at FF). In functional mode
 the scan outputs follow the last flop of each chain, and the scan ports keep
 half a period of external delay (588 ps on ``clk``, 5,000 ps on ``pclk``).
 
-========  =======  =====  ================  ===========================
-Chain     Clock    Flops  ``scan_out``      Last flop (run Q)
-========  =======  =====  ================  ===========================
+========  =======  =====  ================  ===============================
+Chain     Clock    Flops  ``scan_out``      Last flop (release run)
+========  =======  =====  ================  ===============================
 0         pclk     214    true              ``u_apb_regs``
-1         clk      1,254  true              ``u_frontend/u_interp_b``
-2         clk      1,255  inverted          ``u_frontend/u_fetch``
-3         clk      1,255  inverted          ``u_wdb_pipe``
-4         clk      1,255  inverted          ``u_wdb_pipe``
-5         clk      1,255  inverted          ``u_frontend/u_load``
-6         clk      1,255  inverted          ``u_frontend/u_load``
-7         clk      1,255  inverted          ``u_frontend/u_fetch``
-========  =======  =====  ================  ===========================
+1         clk      1,257  inverted          ``u_frontend/u_interp_a``
+2         clk      1,258  true              ``u_frontend/u_fetch``
+3         clk      1,258  true              ``u_frontend/u_fetch``
+4         clk      1,257  inverted          ``u_wdb_pipe``
+5         clk      1,258  true              ``u_frontend/u_load``
+6         clk      1,258  true              ``u_frontend/u_load``
+7         clk      1,258  true              ``u_detector/u_gamma_buf``
+========  =======  =====  ================  ===============================
 
-The eight chains hold 8,998 flops. A load of the longest chain takes 1,255
-shift cycles, 12.55 us at 100 MHz. The scan shift simulation of run Q's final
-netlist flushed every chain (``SCAN PASS: 8 chains, longest 1255 flops,
-11594 bits checked``).
+The eight chains hold 9,018 flops. A load of the longest chain takes 1,258
+shift cycles, 12.58 us at 100 MHz. The scan shift simulation of the release
+run's final netlist flushed every chain (``SCAN PASS: 8 chains, longest 1258
+flops, 11622 bits checked``).
 
 The flow stitches the chains by location after global placement, chain 0
 through the ``pclk`` flops and chains 1 to 7 through seven bands of ``clk``
@@ -466,43 +497,84 @@ Estimates and open items
 * The IR drop is measured from the M9 pins without a bump map. The flow's own
   analysis, without the workload's activity, gave 2.41% on VDD in run K of
   2026-12-24-first-pass.
-* DRC ran the kit's deck on 58 of the die's 288 windows that the tool samples,
-  with the 18 rules that stock blocks also break left out (34,767 markers in
-  run Q). The full die has not been checked.
+* DRC ran the kit's deck on 58 of the die's 288 windows that the sign-off
+  samples, with the 19 rules that stock blocks also break left out (33,976
+  markers in the release run), and found no violation. Four more draws on
+  the release database (``--seed`` 11 to 14) found none either. Together the
+  five draws covered 151 of the 288 windows, and the other 137 have not been
+  checked.
 * The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'
-  pins without extracting devices (0 shorts, 0 of 55,288 nets open in run Q),
-  and the SRAMs in DRC and LVS are black boxes taken as their LEF pins.
-* The hold margin at FF is thin, 3.3 ps in run Q after the ECO's one swap,
-  and the worst setup slack at SS is 19.0 ps.
-* The insertion delays of the clock table above are still to be measured.
+  pins without extracting devices (0 shorts, 0 of 54,909 nets open in the
+  release run), and the SRAMs in DRC and LVS are black boxes taken as their
+  LEF pins.
+* The hold margin at FF is thin, 7.2 ps in the release run, and the worst
+  setup slack at SS is 22.3 ps. Hold inside a block can read a few ps worse
+  in the SoC's flat timing than alone.
+* The register file's clock pins stand only 13 ps ahead of the register mean
+  at SS, against the 60 ps that the specification plans, so its inputs carry
+  more hold buffers than planned.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block to ``build/itd/views``
-from ``6_final.odb`` and the flow's extracted ``6_final.spef``. ``make
-signoff`` runs it before the sign-off.
+``make views`` writes every view of the routed block into
+``build/itd/views``, and ``make signoff`` runs it after the timing ECO. The
+views are built, not kept in the repository.
 
-==================  ====================================================================
-File                Contents
-==================  ====================================================================
-``itd.lef``         abstract, with the pins and obstructions on every layer over the outline
-``itd.v``           netlist without the physical-only cells
-``itd.spef``        parasitics of the routed block
-``itd_ss.lib``      timing model at SS, from the clock pins with zero source latency
-``itd_ff.lib``      timing model at FF, likewise
-``itd_func.sdc``    functional constraints
-``itd_shift.sdc``   shift constraints
-==================  ====================================================================
+=========================  ================================================================
+File                       Contents
+=========================  ================================================================
+``itd.gds``                layout after the timing ECO, with each SRAM as an empty cell of its macro's name
+``itd.lef``                abstract, with the pins and obstructions on every layer over the outline
+``itd.v``                  netlist without the physical-only cells
+``itd.spef``               parasitics of the routed block, extracted by the flow
+``itd_ss.lib``             timing model at SS, late clock-to-output delays
+``itd_ss_min.lib``         the same model with the early clock-to-output delays, for ``read_liberty -min``
+``itd_ff.lib``             timing model at FF, late clock-to-output delays
+``itd_ff_min.lib``         the same model with the early clock-to-output delays
+``itd_func_ss.sdc``        functional constraints at SS
+``itd_func_ff.sdc``        functional constraints at FF
+``itd_shift_ss.sdc``       shift constraints at SS
+``itd_shift_ff.sdc``       shift constraints at FF
+``itd_scan_chains.tsv``    scan chain order, as described under Scan
+``itd_vt_mix.csv``         cell count and share of each threshold flavour, from ``make vt-mix``
+=========================  ================================================================
 
-The timing models were written without the port drivers of the SDC, which
-would otherwise count the clock driver into every arc. Both SDC files source
-the sign-off's ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so they can
-be read only where that file is installed. Read without ``ITD_SCAN_FREE`` in
-the environment, ``itd_func.sdc`` holds ``test_mode`` and ``scan_en`` low.
-The GDS (``6_final.gds``), the DEF (``6_final.def``) and the chain order
-(``scan_chains.tsv``) stay beside the final database in
-``build/itd/results/asap7/itd/base``.
+The GDS holds no layout for the five SRAMs. Their cells
+(``fakeram7_256x256``, ``fakeram_256x128`` and ``fakeregfile_128x64``) are
+empty, and the SoC's merge must supply them. The SPEF was extracted
+before the timing ECO, whose threshold swaps keep every cell's footprint and
+wire, and in the release run the ECO swapped no cell.
+
+Each SDC file is plain SDC in ps and fF for one mode at one corner, to be
+read with ``itd.v``, ``itd.spef`` and the kit's Liberty of that corner. It
+holds the clocks, uncertainties, derates, case analysis, port drivers and
+loads, the exceptions with their reasons, and the port delays, in which the
+early and late arrival of the register nearest the mean is written as a
+number (``clk_arrival_min`` and ``clk_arrival_max`` at the head of the
+file). It sources nothing and reads no environment variable. The timing
+models were written from the functional SDC without its port drivers,
+because ``write_timing_model`` would count the clock driver into every arc,
+and each input check and clock-to-output delay of a model was then timed
+again on the flat block with the drivers in place. The derates are in the
+model's checks, while its delays are nominal, since the integrating timer
+derates the delays of a model but not its checks.
+
+``make views-check`` reads the views back in OpenSTA. For each mode at SS
+and FF it times the flat block with the hand-off SDC and with the flow's
+SDC, and compares the worst setup and hold slack of every port group and of
+the register-to-register paths. For the functional mode at each corner it
+times the timing model inside a wrapper with the hand-off SDC and compares
+every port group's slack with that of the flat block. It fails on a
+difference over 1 ps against the flow's SDC, or a model over 2 ps more
+optimistic than the flat block. In the release run every compared group of
+the hand-off SDC was within 0.01 ps of the flow's SDC (108 comparisons,
+both modes at SS and FF), and every group of both models gave the flat
+block's slack, 0.00 ps of optimism in 50 comparisons. OpenSTA passes no clock edge through a clock gate whose SE is
+held at 1, so in shift mode the registers behind the clock gates are not
+timed by either SDC in OpenSTA, and the shift figures compare the ungated
+registers only. The sign-off times the gated registers in shift mode
+(Scan, above).
 
 ``make integration-figures`` prints the figures of this document from a
 routed database (``ITD_FIGURES_DB``, default the final one), its chain file
