@@ -229,3 +229,13 @@ without taps and fill.
      - 0 (router); 0 (deck, sampled windows)
      - 54,347 placed
      - 7,837.5
+   * - 2026-12-25-release (release run)
+     - 1c19483, ``make signoff`` on a clean clone
+     - flow, timing ECO (no swap), views and views check, whole sign-off run, own scripts pass (release 1.0)
+     - +22.3 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - 0
+     - 0 (router); 0 (deck, sampled windows)
+     - 54,347 placed
+     - 7,837.5

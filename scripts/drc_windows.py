@@ -1,0 +1,49 @@
+# usage: $PYTHON_EXE scripts/drc_windows.py OUT [OUT ...]
+# OUT is the --out folder of a sign-off run that ran drc. The sign-off draws 58 of
+# 288 windows, taken here as a grid of 24 x 12 over the die, and a window is told
+# apart by the median centre of the shapes in its GDS file.
+import glob
+import math
+import sys
+
+import klayout.db as db
+
+COLUMNS, ROWS = 24, 12
+
+
+def windows(folder):
+    found = set()
+    files = sorted(glob.glob(f"{folder}/drc/window*.gds"))
+    if not files:
+        sys.exit(f"{folder}: no window files")
+    for name in files:
+        layout = db.Layout()
+        layout.read(name)
+        top = layout.top_cell()
+        die = top.dbbox()
+        xs, ys = [], []
+        for layer in layout.layer_indexes():
+            shapes = top.begin_shapes_rec(layer)
+            while not shapes.at_end():
+                box = shapes.shape().dbbox().transformed(shapes.dtrans())
+                xs.append((box.left + box.right) / 2)
+                ys.append((box.bottom + box.top) / 2)
+                shapes.next()
+        if not xs:
+            sys.exit(f"{name}: no shapes")
+        xs.sort()
+        ys.sort()
+        width = die.width() / COLUMNS
+        height = die.height() / ROWS
+        found.add((math.floor(xs[len(xs) // 2] / width), math.floor(ys[len(ys) // 2] / height)))
+    return found, len(files)
+
+
+seen = set()
+for folder in sys.argv[1:]:
+    found, count = windows(folder)
+    print(f"{folder}: {count} windows, {len(found)} distinct, {len(found - seen)} new")
+    seen |= found
+print(f"distinct windows: {len(seen)} of {COLUMNS * ROWS}")
+if not sys.argv[1:]:
+    sys.exit("no folder given")
