@@ -40,7 +40,7 @@ Operation
      - minor
      - The wrapper ties the mask to write all bits and both clocks are on ``clk``.
      - sign-off check ``macros``
-     - passed, sign-off check ``macros`` 15 of 15 on the routed database (run 2026-12-24-first-pass, run J)
+     - passed, sign-off check ``macros`` 15 of 15 on the routed database (release run of 2026-12-25-release)
    * - O4
      - The cycle figures would not reach the sign-off.
      - rejected
@@ -102,13 +102,13 @@ Limits, errors and mode changes
      - minor
      - Every SRAM read is captured in the cycle after it is issued.
      - bench run ``stalls``, gate-level simulation
-     - passed on the RTL; sign-off check ``gatesim`` 16 of 16 on the synthesized and final netlists (run 2026-12-24-first-pass, run J)
+     - passed on the RTL; sign-off check ``gatesim`` 18 of 18 on the synthesized and final netlists (release run of 2026-12-25-release)
    * - L6
      - The one ASAP7 flop with asynchronous reset has no scan input.
      - minor
      - The synchronizers are chains of scan flops and ``test_mode`` holds the synchronized resets released.
      - scan shift simulation, sign-off check ``crossings``
-     - passed, the scan shift simulation of the final netlist flushes all 8 chains and sign-off check ``crossings`` passes 8 of 8 (run 2026-12-24-first-pass, run J)
+     - passed, the scan shift simulation of the final netlist flushes all 8 chains and sign-off check ``crossings`` passes 8 of 8 (release run of 2026-12-25-release)
    * - L7
      - A ready flop accepted a beat at the reset edge.
      - minor
@@ -140,7 +140,7 @@ Budgets
      - minor
      - Hold buffers sit in the channels, which count them.
      - hold at the fast corner after the clock tree
-     - passed at sign-off: hold +35.2 ps at SS, +21.4 at TT and +3.3 at FF in both modes after the timing ECO (run 2026-12-24-signoff, run L-eco); without the ECO, run L missed by 1.9 ps at FF, and the margin at FF stays thin
+     - passed at sign-off: hold +31.8 ps at SS, +19.5 at TT and +7.2 at FF in both modes, with no ECO swap (release run of 2026-12-25-release). 223 of the 4,173 hold buffers stand at SRAM inputs (an estimate, typical-only models), and the margin at FF stays thin
    * - B3
      - The register file's write mask (as O3).
      - minor
@@ -152,7 +152,7 @@ Budgets
      - minor
      - The SRAM wiring in the band's height stays on M2 to M5.
      - global-route congestion map of the band
-     - passed. With 90% of M6 kept for the global router there is no overflow (run 2026-12-24-regfile), and run J of 2026-12-24-first-pass routed clean with the band on M6 (picture in the README)
+     - passed. With 90% of M6 kept for the global router there is no overflow (run 2026-12-24-regfile), and the release run of 2026-12-25-release routed with no global-route overflow and no detailed-route violation with the band on M6 (picture in the README)
    * - B5
      - ``EQ_TAPS`` chosen to come nearest the cell estimate.
      - rejected
@@ -164,7 +164,7 @@ Budgets
      - minor
      - The pass count runs from the accepted PASS with priors written ahead, and about 1,100 cycles remain for handshakes and turnaround.
      - bench run ``workload`` (``codeword_cycles``)
-     - passed, 21,498 cycles a codeword against 22,380
+     - passed, 21,499 cycles a codeword against 22,380 (bench ``workload``)
 
 Second review
 -------------
