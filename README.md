@@ -106,6 +106,11 @@ Open:
 - The clock pins of the register file `u_detector/u_sm_mem` arrive 13 ps
   ahead of the register mean at SS, against the 60 ps that the
   specification plans, and 182 hold buffers stand at its inputs. The
+  register file sits at the east end of the detector, and the best tree
+  net within the 80 um reach of its clock buffers (`clknet_1_1_0_clk_regs`)
+  gave its pins 445 and 450 ps at the tree step against a target of 412 ps
+  (`FLW-0931` in `4_1_cts.log` of the release run). A larger advance needs a
+  buffer chain of its own from the trunk, which the flow does not build. The
   SRAM figures are estimates.
 - In shift mode OpenSTA passes no clock edge through a clock gate whose SE
   is held at 1, so the views check compares the shift-mode slack of the
