@@ -499,10 +499,11 @@ Estimates and open items
   2026-12-24-first-pass.
 * DRC ran the kit's deck on 58 of the die's 288 windows that the sign-off
   samples, with the 19 rules that stock blocks also break left out (33,976
-  markers in the release run), and found no violation. Four more draws on
-  the release database (``--seed`` 11 to 14) found none either. Together the
-  five draws covered 151 of the 288 windows, and the other 137 have not been
-  checked.
+  markers in the release run), and found no violation. 24 more draws on
+  the release database (``--seed`` 11 to 38, four seeds left out) found none
+  either. Together the draws covered about 210 of the 288 windows. Of the 78
+  never drawn, 60 lie mostly over the SRAMs and 18 at the die's corners and
+  east edge, and none of them has been checked.
 * The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'
   pins without extracting devices (0 shorts, 0 of 54,909 nets open in the
   release run), and the SRAMs in DRC and LVS are black boxes taken as their

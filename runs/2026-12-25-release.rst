@@ -98,32 +98,49 @@ clock figures (register mean 450.5 ps at SS and 263.7 ps at FF, 4,173 hold
 buffers, 182 of them at the register file's inputs), and ``make
 layout-image`` the picture.
 
-Four more draws of the sign-off's DRC ran on the release database, one
-after another on two cores each, with ``signoff run signoff/itd.toml --only
-drc --seed N`` for N from 11 to 14:
+More draws of the sign-off's DRC ran on the release database with
+``signoff run signoff/itd.toml --only drc --seed N -j 2``, seeds 11 to 14
+one after another and then seeds 15 to 38 in six streams side by side.
+Seeds 18, 22, 26 and 30 were not run, because the draws had stopped finding
+new windows. Every one of the 24 draws passed with no violation, with 32,348
+to 36,848 markers in 17 to 20 stock rules left unjudged, in 17 to 20
+minutes each. ``scripts/drc_windows.py`` counted the windows::
 
-======  ===========  ==============================  ==============
-Seed    Violations   Markers in stock rules          New windows
-======  ===========  ==============================  ==============
-none    0            33,976 in 19 rules              58
-11      0            33,162 in 18 rules              39
-12      0            35,837 in 18 rules              27
-13      0            33,614 in 19 rules              14
-14      0            34,283 in 19 rules              13
-======  ===========  ==============================  ==============
+    itd: 58 windows, 58 distinct, 58 new
+    drc-11: 58 windows, 58 distinct, 39 new
+    drc-12: 58 windows, 58 distinct, 27 new
+    drc-13: 58 windows, 58 distinct, 14 new
+    ...
+    drc-33: 58 windows, 57 distinct, 2 new
+    ...
+    drc-38: 58 windows, 58 distinct, 1 new
+    distinct windows: 210 of 288
+    .#.#..###..#########....
+    #....###...############.
+    .#..####....############
+    ##..####.###############
+    ##..####.###.###########
+    ##..#####..#..##..######
+    #..#####...#..##.#######
+    ##...####..#..##.#######
+    ############..##.######.
+    ############..##..#####.
+    ############..##.######.
+    ..##########..##..###...
 
-Each draw takes 58 windows of the die's 288. ``scripts/drc_windows.py``
-tells the windows apart by the median centre of the shapes in each window's
-GDS file, on a grid of 24 x 12 windows, and counted 151 distinct windows in
-the five draws, so 137 stay unchecked. Each draw took 17 to 18 minutes on
-two cores.
+The script tells windows apart by the median centre of the shapes in each
+window's GDS file, on a grid of 24 x 12 windows. In draw 33 two windows fell
+on one grid cell, so the count is close but not exact. Read against the
+floorplan, 60 of the 78 windows never drawn lie mostly over the SRAMs,
+whose layout the GDS does not hold, and the other 18 lie at the die's
+corners and along the east edge. None of them has been checked.
 
 ``signoff run signoff/itd.toml --release`` then ran on the same database,
 from the clone moved on to commit 6d10d6f, which adds only
 ``signoff/pending`` with the project's row on the locked setting ``cells``.
 It printed ``SIGNOFF PASS itd: 30 passed; not applicable: frozen, antenna,
 rebuilt, levels`` with the release flag set in its report, in 24 minutes
-beside the DRC runs below. The sign-off does not print the project's own
+beside the first DRC draws above. The sign-off does not print the project's own
 row.
 
 What was not run: DRC on the whole die, IR drop from a bump map, and any

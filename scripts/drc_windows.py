@@ -39,11 +39,16 @@ def windows(folder):
     return found, len(files)
 
 
+if not sys.argv[1:]:
+    sys.exit("no folder given")
+
 seen = set()
 for folder in sys.argv[1:]:
     found, count = windows(folder)
     print(f"{folder}: {count} windows, {len(found)} distinct, {len(found - seen)} new")
     seen |= found
 print(f"distinct windows: {len(seen)} of {COLUMNS * ROWS}")
-if not sys.argv[1:]:
-    sys.exit("no folder given")
+
+# map of the die, north up: # checked, . not checked
+for row in reversed(range(ROWS)):
+    print("".join("#" if (column, row) in seen else "." for column in range(COLUMNS)))

@@ -98,11 +98,12 @@ Open:
 - IR drop is measured from the M9 pins rather than from a bump map. The
   flow's own analysis, without the workload's activity, printed 2.41% on VDD
   in run K of 2026-12-24-first-pass.
-- DRC is judged on sampled windows only. Four more draws of the
-  sign-off's DRC on the release database (`--seed` 11 to 14) found no
-  violation, and with the default draw they covered 151 of the die's 288
-  windows (`scripts/drc_windows.py`). The other 137 windows have not been
-  checked.
+- DRC is judged on sampled windows only. 24 more draws of the sign-off's
+  DRC on the release database (`--seed` 11 to 38, four seeds left out) found
+  no violation, and with the default draw they covered about 210 of the
+  die's 288 windows (`scripts/drc_windows.py`). Of the 78 windows never
+  drawn, 60 lie mostly over the SRAMs, whose layout the GDS does not hold,
+  and 18 at the die's corners and east edge.
 - The clock pins of the register file `u_detector/u_sm_mem` arrive 13 ps
   ahead of the register mean at SS, against the 60 ps that the
   specification plans, and 182 hold buffers stand at its inputs. The
