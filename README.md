@@ -169,6 +169,7 @@ KLayout, Python 3 with NumPy, and pytest (installed by `.ci/run`).
 | `make clock-insertion` | clock insertion delay of the routed block from the clock ports to the register and SRAM clock pins, at SS and at FF (reports in `build/itd/reports`) |
 | `make hold-buffers` | hold buffers of the routed block by stage, endpoint class, clock skew at FF and master |
 | `make integration-figures` | the pin, supply, scan-chain and sign-off figures that the integration notes quote, from a routed database and its sign-off report |
+| `signoff run signoff/itd.toml --only drc --seed N --out build/signoff/drc-N` | another draw of 58 DRC windows; `$PYTHON_EXE scripts/drc_windows.py build/signoff/itd build/signoff/drc-N ...` counts the distinct windows of several draws |
 
 Each own script of `make signoff` has a fault in `signoff/itd.toml`, which
 the faults check plants in its copy of the project and build: a reset
