@@ -87,17 +87,32 @@ export PRE_GLOBAL_ROUTE_TCL   = $(ITD_FLOW)/scripts/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(ITD_FLOW)/scripts/grt_post.tcl
 
 # clock tree
-# The tree is built of BUFx12 under a BUFx24 root. Macro clock pins are hung after the
-# tree, each behind its own buffer, ITD_MACRO_CLOCK_ADVANCE_PS ahead of the register
-# mean at the slow corner. Tree nets whose pins exceed ITD_CLOCK_SLEW_PS there are
+# Clock gates of more than ITD_GATE_GROUP_SINKS registers are cloned, one clone for
+# each compact group, and every gate of that size drives its registers itself as an
+# ITD_LEAF_GATE (cts_pre.tcl). The tree builder then builds H-trees of BUFx12 to
+# BUFx24 under a BUFx24 root, one to the gates, clustered by four within
+# ITD_GATE_CLUSTER_UM, and one to the registers behind no gate. Its delay buffers
+# are taken out, gates hung a level short get a buffer, and the ungated tree is
+# lined up with the gated registers (cts_post.tcl). Macro clock pins are hung after the tree, each
+# behind its own buffer, ahead of the register mean at the slow corner: the
+# register file by ITD_MACRO_CLOCK_ADVANCE_PS and the fakerams by
+# ITD_SRAM_CLOCK_ADVANCE_PS. Tree nets whose pins exceed ITD_CLOCK_SLEW_PS there are
 # repaired in cts_post.tcl, those that reach register or macro clock pins from
 # ITD_CLOCK_SLEW_MARGIN percent below it.
-export PRE_CTS_TCL            = $(ITD_FLOW)/scripts/cts_pre.tcl
-export POST_CTS_TCL           = $(ITD_FLOW)/scripts/cts_post.tcl
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx24_ASAP7_75t_R
+export PRE_CTS_TCL              = $(ITD_FLOW)/scripts/cts_pre.tcl
+export POST_CTS_TCL             = $(ITD_FLOW)/scripts/cts_post.tcl
+export ITD_GATE_GROUP_SINKS     = 36
+export ITD_GATE_GROUP_SPAN_UM   = 24
+export ITD_GATE_GROUP_MIN_SINKS = 8
+export ITD_LEAF_GATE            = ICGx5_ASAP7_75t_R
+ITD_GATE_CLUSTER_UM             = 40
+export CTS_ARGS                 = -sink_clustering_enable -repair_clock_nets \
+                                  -macro_clustering_size 4 -macro_clustering_max_diameter $(ITD_GATE_CLUSTER_UM) \
+                                  -buf_list "BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R" \
+                                  -root_buf BUFx24_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export ITD_MACRO_CLOCK_ADVANCE_PS = 60
+export ITD_SRAM_CLOCK_ADVANCE_PS  = 90
 export ITD_MACRO_CLOCK_BUFFER     = BUFx24_ASAP7_75t_R
 export ITD_CLOCK_SLEW_PS          = 60
 export ITD_CLOCK_SLEW_MARGIN      = 20

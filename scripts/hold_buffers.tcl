@@ -422,6 +422,26 @@ puts $report [format "skew from %.1f to %.1f ps, as timed from %.1f to %.1f ps, 
   [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews] \
   [tcl::mathfunc::min {*}$timed_skews] [tcl::mathfunc::max {*}$timed_skews] $uncertainty]
 puts $report ""
+puts $report "port paths by port group"
+puts $report [format "%-24s %14s %12s %8s" port "after the tree" "global route" total]
+set port_groups {}
+foreach row $rows {
+  if {[lindex $row 14] ne "port"} {
+    continue
+  }
+  set port [expr {[lindex $row 5] eq "port" ? [lindex $row 4] : [lindex $row 6]}]
+  regsub {\[[0-9]+\]$} $port {} port
+  dict update port_groups $port entry {
+    dict incr entry [lindex $row 1]
+  }
+}
+foreach port [lsort [dict keys $port_groups]] {
+  set entry [dict get $port_groups $port]
+  set tree [expr {[dict exists $entry tree] ? [dict get $entry tree] : 0}]
+  set route [expr {[dict exists $entry route] ? [dict get $entry route] : 0}]
+  puts $report [format "%-24s %14d %12d %8d" $port $tree $route [expr {$tree + $route}]]
+}
+puts $report ""
 puts $report "by master (area in um2)"
 puts $report [format "%-24s %14s %12s %8s %10s" master "after the tree" "global route" total area]
 set total_area 0.0

@@ -69,6 +69,184 @@ proc worst_sink_slew {net} {
   return $worst
 }
 
+# delay buffers
+# The tree builder pads each sub-tree to the latency of the slowest one with chains
+# of delay buffers, and with the clock gates cloned it inserted 108 on clk, up to
+# five on one path, so that the mean followed the slowest branch (trial 2 of
+# 2026-12-25-tree). They are taken out, and the latencies stay as the H-trees
+# left them.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![regexp {(^|/)delaybuf_[0-9]+_} [$inst getName]]} {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst getFirstOutput] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  incr removed
+}
+estimate_parasitics -placement
+utl::info FLW 946 "cts: $removed delay buffers of the tree builder removed"
+
+# buffers from the clock port to a pin
+proc buffer_depth {iterm} {
+  set depth 0
+  set net [$iterm getNet]
+  for {set guard 0} {$guard < 32} {incr guard} {
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    incr depth
+    set net [[$inst findITerm A] getNet]
+  }
+  return $depth
+}
+
+# gate levels
+# The tree builder hangs a few gates straight on a branch net, one buffer short of
+# the others, and their registers came 30 to 50 ps early (trial 8 of
+# 2026-12-25-tree). Each such gate gets the missing buffers in front of it.
+set depths {}
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]] && ![string match u_wdb_pipe/* [$gate getName]] \
+        && [scan_clock_root [$gate findITerm CLK]] eq "clk"} {
+    dict set depths $gate [buffer_depth [$gate findITerm CLK]]
+  }
+}
+set histogram {}
+dict for {gate depth} $depths {
+  dict incr histogram $depth
+}
+set usual [lindex [lsort -stride 2 -integer -index 1 -decreasing $histogram] 0]
+set padded 0
+dict for {gate depth} $depths {
+  for {} {$depth < $usual} {incr depth} {
+    set clock_iterm [$gate findITerm CLK]
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_R] clkbuf_level_$padded]
+    set pad_net [odb::dbNet_create $block clknet_level_$padded]
+    $pad_net setSigType CLOCK
+    $pad setLocation {*}[$gate getLocation]
+    $pad setPlacementStatus PLACED
+    $pad setSourceType TIMING
+    [$pad findITerm A] connect [$clock_iterm getNet]
+    [$pad getFirstOutput] connect $pad_net
+    $clock_iterm connect $pad_net
+    incr padded
+  }
+}
+estimate_parasitics -placement
+utl::info FLW 952 "cts: gates [join [lsort -stride 2 -integer -index 0 $histogram] { }] (buffers above, count), $padded buffers added to reach $usual"
+
+# ungated registers
+# The registers behind no gate hang on a tree of their own, whose leaves arrive
+# about when the clock-gate inputs do, one gate delay ahead of the gated registers
+# (50 ps at the slow corner in trial 3 of 2026-12-25-tree). A buffer in front of
+# that tree takes up the gate's delay, and a second or third where one is not
+# enough. Each candidate cell is timed in place and the one that brings the two
+# means nearest stays. The gated registers do not move, so their mean is taken once.
+source /opt/signoff/sdc.tcl
+
+# register clock pins below a net, through buffers and clock gates
+proc register_pins {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential]} {
+        lappend pins [$iterm getName]
+      } elseif {![$master isBlock]} {
+        set output [[$iterm getInst] getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_slow_arrival {pins} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach name $pins {
+    set vertex [lindex [[sta::find_pin $name] vertices] 0]
+    set sum [expr {$sum + [dict get [::clock_arrival::at_vertex $vertex rise 1] clk slow]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set regs_net [$block findNet clk_regs]
+if {$regs_net eq "NULL"} {
+  utl::error FLW 947 "cts: no net clk_regs, the tree of the ungated registers"
+}
+set ungated_pins [register_pins $regs_net]
+set gated_pins {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [scan_clock_root [$inst findITerm CLK]] eq "clk"} {
+    lappend gated_pins {*}[register_pins [[$inst findITerm GCLK] getNet]]
+  }
+}
+set regs_driver [[driver_iterm $regs_net] getInst]
+set regs_input [$regs_driver findITerm A]
+set gated [mean_slow_arrival $gated_pins]
+set ungated [mean_slow_arrival $ungated_pins]
+set report [format "%+.0f ps" [expr {($ungated - $gated) * 1e12}]]
+set kept {}
+set stage_tolerance 15e-12
+for {set stage 0} {$stage < 3 && $gated - $ungated > $stage_tolerance} {incr stage} {
+  set trunk_net [$regs_input getNet]
+  set delay_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_R] clkbuf_regs_delay_$stage]
+  set delay_net [odb::dbNet_create $block clknet_regs_delay_$stage]
+  $delay_net setSigType CLOCK
+  $delay_buffer setLocation {*}[$regs_driver getLocation]
+  $delay_buffer setPlacementStatus PLACED
+  $delay_buffer setSourceType TIMING
+  [$delay_buffer findITerm A] connect $trunk_net
+  [$delay_buffer getFirstOutput] connect $delay_net
+  $regs_input connect $delay_net
+  set best_gap ""
+  foreach name {BUFx24_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R} {
+    $delay_buffer swapMaster [[ord::get_db] findMaster $name]
+    estimate_parasitics -placement
+    set gap [expr {$gated - [mean_slow_arrival $ungated_pins]}]
+    if {$best_gap eq "" || abs($gap) < abs($best_gap)} {
+      set best_gap $gap
+      set best_master $name
+    }
+  }
+  if {abs($best_gap) >= abs($gated - $ungated)} {
+    $regs_input connect $trunk_net
+    odb::dbInst_destroy $delay_buffer
+    odb::dbNet_destroy $delay_net
+    estimate_parasitics -placement
+    break
+  }
+  $delay_buffer swapMaster [[ord::get_db] findMaster $best_master]
+  estimate_parasitics -placement
+  set regs_input [$delay_buffer findITerm A]
+  set ungated [mean_slow_arrival $ungated_pins]
+  lappend kept $best_master
+  append report [format ", %s %+.0f ps" $best_master [expr {($ungated - $gated) * 1e12}]]
+}
+utl::info FLW 948 "cts: [llength $ungated_pins] ungated registers from the gated mean at the slow corner: $report, with [llength $kept] buffers in front of their tree"
+
 # clock slew
 # The tree builder sizes its buffers for capacitance, not for the clock-pin slew
 # limit. A tree net whose pins see more than the limit at the slow corner first gets a
@@ -91,7 +269,40 @@ proc net_limit {net} {
   return $::itd_slow_limit
 }
 
+# The sinks are halved along the longer side of their box, and the half whose centre
+# lies farther from the driver moves. Taking the farther half by distance instead
+# gave the second driver sinks on both sides of the first (clkbuf_split_1 of release
+# 1.0 drove a leaf buffer 73 um away).
+proc split_far_half {sinks driver_x driver_y} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 2]
+    lappend ys [lindex $sink 3]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 2 : 3}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set best ""
+  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    set x 0
+    set y 0
+    foreach sink $part {
+      set x [expr {$x + [lindex $sink 2]}]
+      set y [expr {$y + [lindex $sink 3]}]
+    }
+    set distance [expr {abs($x / [llength $part] - $driver_x) + abs($y / [llength $part] - $driver_y)}]
+    if {$best eq "" || $distance > $best_distance} {
+      set best $part
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 set largest [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
+set largest_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
 set upsized 0
 set split 0
 foreach net [$block getNets] {
@@ -105,6 +316,9 @@ foreach net [$block getNets] {
   set inst [$driver getInst]
   if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_R$} [[$inst getMaster] getName]] && [$inst getMaster] ne $largest} {
     $inst swapMaster $largest
+    incr upsized
+  } elseif {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $largest_gate} {
+    $inst swapMaster $largest_gate
     incr upsized
   }
 }
@@ -126,10 +340,10 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       set box [$iterm getBBox]
-      lappend sinks [list [expr {abs([$box xCenter] - $driver_x) + abs([$box yCenter] - $driver_y)}] $iterm [$box xCenter] [$box yCenter]]
+      lappend sinks [list {} $iterm [$box xCenter] [$box yCenter]]
     }
   }
-  set far [lrange [lsort -real -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
+  set far [split_far_half $sinks $driver_x $driver_y]
   set x 0
   set y 0
   foreach sink $far {
@@ -188,10 +402,14 @@ estimate_parasitics -placement
 # the fast corner. With an input hold budget of zero, hold repair then strung up to
 # seven buffers on each of the 257 inputs, crowding the column beside the west sample
 # macro until global routing overflowed there. The gate of each stage is hung on the
-# tree net that brings its registers nearest a set offset from the mean at both
-# corners: the west stage early, for input hold, and the east stage late, for output
-# hold. Setup to and from the ports keeps more than half a period either way.
-source /opt/signoff/sdc.tcl
+# tree net that brings its registers nearest a set offset from the mean at the slow
+# corner: the west stage early, for input hold, and the east stage late, for output
+# hold. The offsets at the fast corner, where hold is judged, come out about 0.6
+# times as large. The west stage is the earliest group of registers, so its offset
+# is bounded by the 60 ps that the tree may spread at the slow corner: at -28 ps
+# after the tree it read -38 ps on global-route wires against +28 ps for the latest
+# gates (trial 10 of 2026-12-25-tree). A stage that comes out early is padded with
+# one buffer. Setup to and from the ports keeps more than half a period either way.
 
 proc stage_offsets {pattern} {
   lassign [::clock_arrival::measure clk] clock pins means
@@ -212,18 +430,16 @@ proc stage_offsets {pattern} {
   return [dict map {corner sum} $sums { expr {$sum / $count - [dict get $means $corner]} }]
 }
 
+# a late stage costs more than an early one, which the pad can still move
 proc stage_cost {offsets target} {
-  set worst 0.0
-  dict for {corner offset} $offsets {
-    set worst [expr {max($worst, abs($offset - $target))}]
-  }
-  return $worst
+  set offset [dict get $offsets slow]
+  return [expr {$offset > $target + 5e-12 ? 1e-9 + $offset - $target : $target - $offset}]
 }
 
 set stage_reach 80.0
 foreach {gate_name register_pattern target_ps} {
-  u_wdb_pipe/u_west_gate/u_icg u_wdb_pipe/west_* -35
-  u_wdb_pipe/u_east_gate/u_icg u_wdb_pipe/east_* 25
+  u_wdb_pipe/u_west_gate/u_icg u_wdb_pipe/west_* -20
+  u_wdb_pipe/u_east_gate/u_icg u_wdb_pipe/east_* 15
 } {
   set target [expr {$target_ps * 1e-12}]
   set gate [$block findInst $gate_name]
@@ -262,7 +478,7 @@ foreach {gate_name register_pattern target_ps} {
       lappend ranked [list [stage_cost $predicted $target] $net]
     }
   }
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 2] {
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 4] {
     set net [lindex $candidate 1]
     $clock_iterm connect $net
     estimate_parasitics -placement
@@ -276,11 +492,42 @@ foreach {gate_name register_pattern target_ps} {
   }
   $clock_iterm connect $best
   estimate_parasitics -placement
+
+  # pad an early stage with one buffer in front of its gate
+  set pad_master ""
+  if {[dict get $best_offsets slow] < $target - 8e-12} {
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_R] clkbuf_stage_[string map {/ _} [file dirname [file dirname $gate_name]]]_[file tail [file dirname $gate_name]]]
+    set pad_net [odb::dbNet_create $block clknet_stage_[$pad getName]]
+    $pad_net setSigType CLOCK
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    $pad setSourceType TIMING
+    [$pad findITerm A] connect $best
+    [$pad getFirstOutput] connect $pad_net
+    $clock_iterm connect $pad_net
+    foreach name {BUFx24_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
+      $pad swapMaster [[ord::get_db] findMaster $name]
+      estimate_parasitics -placement
+      set offsets [stage_offsets $register_pattern]
+      if {abs([dict get $offsets slow] - $target) < abs([dict get $best_offsets slow] - $target)} {
+        set best_offsets $offsets
+        set pad_master $name
+      }
+    }
+    if {$pad_master eq ""} {
+      $clock_iterm connect $best
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_net
+    } else {
+      $pad swapMaster [[ord::get_db] findMaster $pad_master]
+    }
+    estimate_parasitics -placement
+  }
   set report {}
   dict for {corner offset} $best_offsets {
     lappend report [format "%s %+.0f ps" $corner [expr {$offset * 1e12}]]
   }
-  utl::info FLW 934 "cts: $gate_name on [$best getName], registers from the mean: [join $report {, }] against $target_ps ps"
+  utl::info FLW 934 "cts: $gate_name on [$best getName][expr {$pad_master eq {} ? {} : " through $pad_master"}], registers from the mean: [join $report {, }] against $target_ps ps"
 }
 
 # port budgets now count from the built tree
@@ -288,14 +535,18 @@ source $::env(ITD_SDC)
 estimate_parasitics -placement
 
 # macro clock buffers
-# Every macro input needs 50 ps of hold, so each macro clock pin is clocked about 60 ps
-# ahead of the register mean at the slow corner. A buffer stands in the channel beside
+# Every macro input needs 50 ps of hold, so each macro clock pin is clocked ahead of
+# the register mean at the slow corner: the register file by
+# ITD_MACRO_CLOCK_ADVANCE_PS and the fakerams by ITD_SRAM_CLOCK_ADVANCE_PS. The
+# advance shrinks to about 0.6 times at the fast corner, where hold is judged, and
+# 60 ps there left 570 hold buffers in front of the fakeram inputs once the
+# registers that write them no longer arrived late (trial 4 of 2026-12-25-tree).
+# A buffer stands in the channel beside
 # each pin, so that the pin sees a short wire, and its input joins the tree net whose
 # arrival and distance bring the pin nearest that target. The delay from a tree net to
 # the pin grows with the wire to the buffer, so each choice is timed in place: the
 # first trial gives that delay, which ranks the other candidates, and the best of at
 # most three trials stays.
-set advance [expr {$::env(ITD_MACRO_CLOCK_ADVANCE_PS) * 1e-12}]
 set tolerance [expr {10e-12}]
 set distance_charge [expr {0.5e-12}]
 set reach 80.0
@@ -308,6 +559,7 @@ foreach entry $::itd_macro_clock_pins {
   set macro [$block findInst $inst_name]
   set iterm [$macro findITerm $pin_name]
   lassign [::clock_arrival::measure $root_name] clock pins means
+  set advance [expr {([string match fakeram* [[$macro getMaster] getName]] ? $::env(ITD_SRAM_CLOCK_ADVANCE_PS) : $::env(ITD_MACRO_CLOCK_ADVANCE_PS)) * 1e-12}]
   set target [expr {[dict get $means slow] - $advance}]
 
   set pin_box [$iterm getBBox]
@@ -355,7 +607,8 @@ foreach entry $::itd_macro_clock_pins {
     foreach candidate $candidates {
       lassign $candidate net arrival distance
       if {$net ni $tried} {
-        lappend ranked [list [expr {abs($arrival + $offset - $target) + $distance * $distance_charge}] $net $arrival $distance]
+        set early [expr {$target - $arrival - $offset}]
+        lappend ranked [list [expr {($early < -$tolerance / 2 ? 1e-9 - $early : $early) + $distance * $distance_charge}] $net $arrival $distance]
       }
     }
     if {![llength $ranked]} {
@@ -367,20 +620,41 @@ foreach entry $::itd_macro_clock_pins {
     estimate_parasitics -placement
     set measured [pin_arrival [$iterm getName] slow]
     set offset [expr {$measured - $arrival}]
-    set cost [expr {abs($measured - $target) + $distance * $distance_charge}]
+    set early [expr {$target - $measured}]
+    set cost [expr {($early < -$tolerance / 2 ? 1e-9 - $early : $early) + $distance * $distance_charge}]
     if {$best eq "" || $cost < $best_cost} {
       set best $net
       set best_cost $cost
       set best_time $measured
     }
-    if {abs($measured - $target) < $tolerance} {
+    if {$early >= -$tolerance / 2 && $early < $tolerance} {
       break
     }
   }
   $buffer_input connect $best
-  utl::info FLW 931 [format "cts: %s/%s by %s on %s, pin at %.0f ps against a target of %.0f ps" \
-    $inst_name $pin_name [$buffer getName] [$best getName] [expr {$best_time * 1e12}] [expr {$target * 1e12}]]
+  estimate_parasitics -placement
+
+  # a pin that comes out early gets a weaker buffer
+  if {$best_time < $target - $tolerance / 2} {
+    set best_master [[$buffer getMaster] getName]
+    foreach name {BUFx16f_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R} {
+      $buffer swapMaster [[ord::get_db] findMaster $name]
+      estimate_parasitics -placement
+      set measured [pin_arrival [$iterm getName] slow]
+      if {abs($measured - $target) < abs($best_time - $target)} {
+        set best_time $measured
+        set best_master $name
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best_master]
+    estimate_parasitics -placement
+  }
+  utl::info FLW 931 [format "cts: %s/%s by %s (%s) on %s, pin at %.0f ps against a target of %.0f ps" \
+    $inst_name $pin_name [$buffer getName] [[$buffer getMaster] getName] [$best getName] [expr {$best_time * 1e12}] [expr {$target * 1e12}]]
 }
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] scan_restitch.tcl]
 estimate_parasitics -placement
 
 repair_timing_helper

@@ -13,18 +13,6 @@ proc scan_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# split a list sorted by one key into count runs of near-equal length
-proc scan_split {items count} {
-  set runs {}
-  set total [llength $items]
-  for {set index 0} {$index < $count} {incr index} {
-    set first [expr {$index * $total / $count}]
-    set last [expr {($index + 1) * $total / $count - 1}]
-    lappend runs [lrange $items $first $last]
-  }
-  return $runs
-}
-
 # serpentine order of {inst x y} items in a band
 proc scan_serpentine {items stripe_height} {
   set items [lsort -integer -index 2 $items]
@@ -61,58 +49,7 @@ foreach band [scan_split [lsort -integer -index 2 [dict get $by_clock clk]] 7] {
   lappend chains [list clk [scan_serpentine $band 3.5]]
 }
 
-proc scan_port_net {block name} {
-  set bterm [$block findBTerm $name]
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $bterm connect $net
-  }
-  return $net
-}
-
-proc scan_output_net {block flop} {
-  set pin [$flop findITerm QN]
-  set net [$pin getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "[$flop getName]_scan_qn"]
-    $pin connect $net
-  }
-  return $net
-}
-
-# the scan outputs are tied low in the RTL; take them off their tie cells
-proc scan_free_output {block name} {
-  set bterm [$block findBTerm $name]
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    return
-  }
-  $bterm disconnect
-  if {[llength [$net getBTerms]]} {
-    return
-  }
-  set loads 0
-  set ties {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend ties [$iterm getInst]
-    } else {
-      incr loads
-    }
-  }
-  if {$loads == 0} {
-    foreach tie $ties {
-      if {[string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-      }
-    }
-    odb::dbNet_destroy $net
-  }
-}
-
-set chain_file [open $::env(RESULTS_DIR)/scan_chains.tsv w]
-puts $chain_file "chain\tposition\tinstance\tclock\tinverted"
+set stitched {}
 set index 0
 foreach chain $chains {
   lassign $chain clock items
@@ -120,31 +57,10 @@ foreach chain $chains {
   foreach item $items {
     lappend order [lindex $item 0]
   }
-
-  # no chain ends on a synchronizer's first stage
-  set last [expr {[llength $order] - 1}]
-  while {$last >= 0 && [dict exists $receivers [lindex $order $last]]} {
-    incr last -1
-  }
-  if {$last < 0} {
-    utl::error FLW 922 "scan: chain $index has no flop to end on"
-  }
-  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
-
-  set previous [scan_port_net $block "scan_in\[$index\]"]
-  set position 0
-  foreach flop $order {
-    [$flop findITerm SI] connect $previous
-    set previous [scan_output_net $block $flop]
-    # each flop shifts in the complement of the one before it
-    puts $chain_file "$index\t$position\t[$flop getName]\t$clock\t[expr {$position % 2}]"
-    incr position
-  }
-  scan_free_output $block "scan_out\[$index\]"
-  [$block findBTerm "scan_out\[$index\]"] connect $previous
-
+  set order [scan_connect_chain $block $index $order $receivers]
+  lappend stitched [list $clock $order]
   utl::info FLW 923 "scan: chain $index on $clock, [llength $order] flops, ends on [[lindex $order end] getName]"
   incr index
 }
-close $chain_file
+scan_write_chains $::env(RESULTS_DIR)/scan_chains.tsv $stitched
 utl::info FLW 924 "scan: [dict size $flops] flops in $index chains, [dict size $receivers] crossing receivers kept off the chain ends"

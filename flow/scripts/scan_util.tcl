@@ -107,3 +107,104 @@ proc scan_receivers {flops async_ports {depth_limit 6}} {
   }
   return $receivers
 }
+
+proc scan_port_net {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc scan_output_net {block flop} {
+  set pin [$flop findITerm QN]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$flop getName]_scan_qn"]
+    $pin connect $net
+  }
+  return $net
+}
+
+# the scan outputs are tied low in the RTL; take them off their tie cells
+proc scan_free_output {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return
+  }
+  $bterm disconnect
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set loads 0
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend ties [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    foreach tie $ties {
+      if {[string match TIE* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+# Connects one chain from scan_in[index] to scan_out[index] through the flops in
+# order, and returns the order. No chain ends on a synchronizer's first stage.
+proc scan_connect_chain {block index order receivers} {
+  set last [expr {[llength $order] - 1}]
+  while {$last >= 0 && [dict exists $receivers [lindex $order $last]]} {
+    incr last -1
+  }
+  if {$last < 0} {
+    utl::error FLW 922 "scan: chain $index has no flop to end on"
+  }
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+  set previous [scan_port_net $block "scan_in\[$index\]"]
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous
+    set previous [scan_output_net $block $flop]
+  }
+  scan_free_output $block "scan_out\[$index\]"
+  [$block findBTerm "scan_out\[$index\]"] connect $previous
+  return $order
+}
+
+# chain order file; each flop shifts in the complement of the one before it
+proc scan_write_chains {path chains} {
+  set chain_file [open $path w]
+  puts $chain_file "chain\tposition\tinstance\tclock\tinverted"
+  set index 0
+  foreach chain $chains {
+    lassign $chain clock order
+    set position 0
+    foreach flop $order {
+      puts $chain_file "$index\t$position\t[$flop getName]\t$clock\t[expr {$position % 2}]"
+      incr position
+    }
+    incr index
+  }
+  close $chain_file
+}
+
+# split a list sorted by one key into count runs of near-equal length
+proc scan_split {items count} {
+  set runs {}
+  set total [llength $items]
+  for {set index 0} {$index < $count} {incr index} {
+    set first [expr {$index * $total / $count}]
+    set last [expr {($index + 1) * $total / $count - 1}]
+    lappend runs [lrange $items $first $last]
+  }
+  return $runs
+}
