@@ -382,6 +382,18 @@ stage. Clock gates are ICG cells behind the wrapper ``itd_cgate``, with the
 test enable on ``scan_en``. In shift mode both clocks run at 100 MHz with
 ``test_mode`` and ``scan_en`` high.
 
+The chains are stitched twice. After global placement they follow location
+only, so that placement sees the scan wires. After the clock tree, and before
+its hold repair, they are stitched again leaf by leaf: the flops are grouped
+by the clock net that drives their clock pins, the leaves of each band of rows
+are taken eastward in its lower half and westward in its upper half, and the
+flops of a leaf in the direction of travel. The sequence is then cut into
+chains of equal length with the same ports, so that only the joints between
+leaves cross any skew, and every chain starts and ends near the scan pins on
+the west edge. A chain that would end on a synchronizer's first stage ends on
+the last other flop instead. The chain order file of the hand-off views is
+written from this second stitch.
+
 Floorplan
 ---------
 
@@ -699,6 +711,17 @@ held at 1, so the registers behind the gates are not timed with either SDC,
 and the mean arrival of that mode is taken over the other registers. The scan
 inputs reach only such registers, and for them the check compares the input
 arrivals that the two SDCs give instead.
+
+Size
+----
+
+The block is planned at about 47,000 placed standard cells with the five
+SRAMs. This estimate sets ``EQ_TAPS`` below and the outline, and the
+README compares the placed count with it. The sign-off's size check is set
+at 94,000 cells, twice the estimate, because synthesis settings alone move
+the count by about half. That setting is a ceiling on the synthesized
+netlist (the check counts its logic cells, buffers and ties aside, and
+allows 1.5 times the setting), not a second estimate.
 
 Equalizer length
 ----------------
