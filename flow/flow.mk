@@ -64,8 +64,11 @@ layout-image:
 	$(call orfs_run,flow/scripts/layout_image.tcl,layout_image,$(ITD_IMAGE_DB),FLW-0971,QT_QPA_PLATFORM=offscreen ITD_IMAGE=$(ITD_WORK)/$(ITD_IMAGE_NAME).png)
 
 # timing ECO on the routed block: threshold swaps only, so the routing stands; the
-# flow's database is kept as 6_final_routed.odb and the GDS is streamed again
-ITD_ECO_SETUP_PS ?= 3
+# flow's database is kept as 6_final_routed.odb and the GDS is streamed again. The
+# setup target keeps the 22.3 ps of slack at SS that release 1.0 signed off with:
+# after the leaf-gated tree the routed block read 19.6 ps, and two swaps of one
+# register of the timing loop gave 23.1 ps (2026-12-25-tree).
+ITD_ECO_SETUP_PS ?= 23
 ITD_ECO_HOLD_PS ?= 3
 
 .PHONY: eco

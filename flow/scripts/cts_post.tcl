@@ -114,9 +114,10 @@ proc buffer_depth {iterm} {
 }
 
 # gate levels
-# The tree builder hangs a few gates straight on a branch net, one buffer short of
-# the others, and their registers came 30 to 50 ps early (trial 8 of
-# 2026-12-25-tree). Each such gate gets the missing buffers in front of it.
+# The tree builder can hang a gate straight on a branch net, one buffer short of
+# the others, and its registers came about 50 ps early on global-route wires
+# (trial 9 of 2026-12-25-tree). Each such gate gets the missing buffers in front
+# of it.
 set depths {}
 foreach gate [$block getInsts] {
   if {[string match ICG* [[$gate getMaster] getName]] && ![string match u_wdb_pipe/* [$gate getName]] \
@@ -538,9 +539,10 @@ estimate_parasitics -placement
 # Every macro input needs 50 ps of hold, so each macro clock pin is clocked ahead of
 # the register mean at the slow corner: the register file by
 # ITD_MACRO_CLOCK_ADVANCE_PS and the fakerams by ITD_SRAM_CLOCK_ADVANCE_PS. The
-# advance shrinks to about 0.6 times at the fast corner, where hold is judged, and
-# 60 ps there left 570 hold buffers in front of the fakeram inputs once the
-# registers that write them no longer arrived late (trial 4 of 2026-12-25-tree).
+# advance shrinks to about 0.6 times at the fast corner, where hold is judged. With
+# the fakerams 60 ps ahead, hold repair put 711 buffers in front of their inputs
+# once the registers that write them no longer arrived late, and none at 90 ps
+# (trials 4 and 6 of 2026-12-25-tree).
 # A buffer stands in the channel beside
 # each pin, so that the pin sees a short wire, and its input joins the tree net whose
 # arrival and distance bring the pin nearest that target. The delay from a tree net to
