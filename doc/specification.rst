@@ -520,19 +520,51 @@ ahead, so that the winner drives only the last select ahead of the shifts.
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at mid-height on the west edge. Its tree is built of BUFx12
-under a BUFx24 root, with clock wires estimated on M5. Every tree pin is held
-to the 60 ps clock-pin limit at the slow corner by sizing drivers and splitting
-nets, and a net that reaches register, clock-gate or macro clock pins is held
-to 48 ps there. The 20% covers the worst gap seen between that estimate and the
-extracted wire at TT, where the limit is judged: a ``pclk`` leaf with one
-register 45 um from its other sixteen read 53.3 ps estimated and 62.2 ps
-extracted (run K of 2026-12-24-first-pass), a factor of 1.17. The SRAM clock pins are kept off the tree builder, which would put them
-on a tree of their own. Afterwards each gets a BUFx24 in the channel beside
-its pin, joined to the tree net whose arrival brings the pin about 60 ps
-ahead of the register mean at the slow corner, so that the macro inputs gain
-hold margin and the read paths gain setup margin. ``pclk`` has its own tree
-in the west column.
+``clk`` enters at mid-height on the west edge, where a BUFx24 takes the
+wire from the port to the root at the centre of the core. Every clock gate
+of more than 36 registers is cloned in the flow, one clone for each compact
+group of its registers (at most 36 registers within 24 um of
+half-perimeter), and every gate of that size drives its registers directly
+as an ICGx5, so each gate is a leaf of the tree. The clones share the
+original gate's enable and test enable, and the sign-off's equivalence check
+passed with them in run T of 2026-12-25-tree. The tree builder then builds two H-trees
+of BUFx12 to BUFx24 under the root: one to the gates, clustered by four within
+40 um, and one to the 488 registers that are behind no gate. Its delay
+buffers are removed, because they padded every branch to the slowest one. A
+gate that the tree builder hangs one level short gets a buffer in front of
+it, and the ungated registers' tree gets the buffers that line its mean up
+with the gated registers, which arrive one gate delay later than the gate
+inputs.
+
+The gates of the two pass-through stages are not cloned. Each keeps a tree of
+its own and is hung on the tree net, padded with one buffer where the net is
+early, that puts its registers nearest a set offset from the mean at the slow
+corner: 20 ps early for the west stage, for the input hold of
+``wdb_in_data``, and 15 ps late for the east stage, for the output hold of
+``wdb_out_data``. A late net costs more than an early one in that choice,
+because only an early one can be padded. The offsets are bounded by the 60
+ps that the ``clk`` registers may spread at the slow corner.
+
+Every tree pin is held to the 60 ps clock-pin limit at the slow corner by
+sizing drivers and splitting nets, and a net that reaches register,
+clock-gate or macro clock pins is held to 48 ps there. The 20% covers the
+worst gap seen between that estimate and the extracted wire at TT, where the
+limit is judged: a ``pclk`` leaf with one register 45 um from its other
+sixteen read 53.3 ps estimated and 62.2 ps extracted (run K of
+2026-12-24-first-pass), a factor of 1.17. A split net keeps the half of its
+sinks nearer the driver, halved along the longer side of their box.
+
+The SRAM clock pins are kept off the tree builder, which would put them on a
+tree of their own. Afterwards each gets a buffer in the channel beside its
+pin, joined to a tree net so that the pin arrives ahead of the register mean
+at the slow corner: the register file ``u_sm_mem`` by 60 ps, as planned, and
+the four fakerams by 90 ps. Every macro input needs 50 ps of hold, and the
+advance shrinks to about 0.6 times at the fast corner, where hold is judged.
+At 60 ps the fakerams took 711 hold buffers at their inputs once the
+registers that write them arrived at the mean, and none at 90 ps (trials 4
+and 6 of 2026-12-25-tree). The input paths of the fakerams have the setup
+margin for it, and their read paths gain it. A pin that comes out early is
+driven by a weaker buffer. ``pclk`` has its own tree in the west column.
 
 Insertion delay and hold buffers
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -541,8 +573,10 @@ The figures below are timed on the routed block with its extracted
 parasitics and propagated clocks, in a session of its own for each corner,
 because with several corners loaded OpenSTA mixes their clock latencies.
 They come from ``make clock-insertion`` and ``make hold-buffers`` on the
-final database of run S of 2026-12-25-closure, ``make signoff`` of commit
-2ccdc9b on a clean clone, the signed-off database.
+final database of run T of 2026-12-25-tree, the first routed block of this
+tree, which is not signed off (the run record lists its three faults).
+Release 1.0 had a mean of 450.5 ps (394.7 to 494.4) at SS through 7 to 11
+levels, and 4,173 hold buffers.
 
 The insertion delay runs from the clock port to each register or SRAM clock
 pin in functional mode. Each arrival is taken midway between the early and
@@ -553,72 +587,52 @@ buffer, and the clock gates are counted apart.
 =====  ==========  ======  =====  =====  =====  =====  ========  ==========
 Clock  Pins        Corner  Count  Mean   Min    Max    Levels    Gate delay
 =====  ==========  ======  =====  =====  =====  =====  ========  ==========
-clk    registers   SS      8,804  450.5  394.7  494.4  7 to 11   30.1
-clk    registers   FF      8,804  263.7  235.5  294.6  7 to 11   15.2
-clk    SRAM        SS      6      411.4  390.4  437.7  9 to 10   none
-clk    SRAM        FF      6      243.1  229.7  260.0  9 to 10   none
-pclk   registers   SS      214    236.0  230.3  242.0  5 to 6    28.9
-pclk   registers   FF      214    126.6  123.3  130.2  5 to 6    14.4
+clk    registers   SS      8,804  364.1  333.2  404.8  6 to 8    52.0
+clk    registers   FF      8,804  218.9  197.2  251.3  6 to 8    25.4
+clk    SRAM        SS      6      286.4  271.0  312.3  5         none
+clk    SRAM        FF      6      174.3  164.2  186.2  5         none
+pclk   registers   SS      214    165.0  133.4  192.5  3         38.3
+pclk   registers   FF      214    90.1   73.2   105.3  3         19.4
 =====  ==========  ======  =====  =====  =====  =====  ========  ==========
 
 Times are in ps, and the gate delay is the mean over the gated registers.
-The ``clk`` tree has 971 buffers and 24 clock gates, and the ``pclk`` tree
-79 buffers and 20 clock gates. 8,316 of the ``clk`` registers and 166 of the
-``pclk`` registers are behind one gate, and none is behind two. Of the mean
-``clk`` register delay, the buffers take 367.5 ps at SS and 197.2 ps at FF
-(9.2 levels on average), and the wires 54.4 ps and 52.1 ps.
+The ``clk`` tree has 178 buffers and 298 clock gates, and the ``pclk`` tree
+14 buffers and 20 clock gates. 8,316 of the ``clk`` registers and 166 of the
+``pclk`` registers are behind one gate, and none is behind two. The
+registers that set the spread of 71.6 ps at SS are those of the west
+pass-through stage, 30.9 ps ahead of the mean, and gated registers of the
+sample fetch at the far end of a branch of the gates' tree, 40.7 ps behind
+it. The specification's bound is 60 ps, so the spread is open.
 
-Each SRAM clock pin is driven by its own BUFx24, whose cell delay is 43 to
-65 ps at SS and 24 to 36 ps at FF. With the wire from its tree net, it adds
-52 to 99 ps at SS to that net's arrival. The SRAM pins arrive 13 to 60 ps
-ahead of the register mean at SS and 4 to 34 ps ahead at FF. The two pins of
-the register file ``u_detector/u_sm_mem`` are the late ones, 13 ps ahead at
-SS, and the tree builder had already placed them 33 and 38 ps past their
-412 ps target on estimated wires. These figures rest on the typical-only
-SRAM models and are estimates.
+The register file's pins arrive 52.1 and 51.8 ps ahead of the register mean
+at SS and 32.9 and 32.7 ps at FF, and the four fakeram pins 88.5 to 93.1 ps
+at SS and 46.8 to 54.7 ps at FF. These figures rest on the typical-only SRAM
+models and are estimates.
 
-Hold repair inserted 3,828 buffers after the tree and 345 after global
-routing, every one a BUFx2_ASAP7_75t_R of 0.0729 um2, 304.2 um2 in all.
-Repair names each of them ``hold<N>``, and the stage is that of the first
-database that holds it. Each buffer is classed by the endpoint of the worst
-hold path through it at FF, timed as the flow repaired it, with ``scan_en``
-and ``test_mode`` free. The buffers sit on the paths to 2,397 endpoints, up
-to seven on one path.
+Hold repair inserted 1,445 buffers after the tree and 95 after global
+routing, every one a BUFx2_ASAP7_75t_R, 112.3 um2 in all. Repair names each
+of them ``hold<N>``, and the stage is that of the first database that holds
+it. Each buffer is classed by the endpoint of the worst hold path through it
+at FF, timed as the flow repaired it, with ``scan_en`` and ``test_mode``
+free.
 
 ============  =====  =====  ===========  =====  =====
 Stage         SI     D      SRAM input   Other  Total
 ============  =====  =====  ===========  =====  =====
-after tree    2,394  1,233  201          0      3,828
-global route  237    86     22           0      345
+after tree    175    1,264  6            0      1,445
+global route  14     81     0            0      95
 ============  =====  =====  ===========  =====  =====
 
-The skew is the capture minus the launch clock arrival at FF. For a path
-from an input port, the launch arrival is that of the register which the
-constraints name as the port's reference. The nominal skew takes each
-arrival midway between early and late. The skew as timed is that of the
-hold check, the late capture less the early launch arrival and less the
-reconvergence credit.
-
-================  =====  =====  =====  =====  =====  ====
-Skew (ps)         < 0    0-10   10-25  25-50  50-75  > 75
-================  =====  =====  =====  =====  =====  ====
-nominal, tree     2,027  1,258  508    35     0      0
-nominal, route    155    117    68     5      0      0
-as timed, tree    27     668    1,981  1,055  97     0
-as timed, route   0      31     165    139    10     0
-================  =====  =====  =====  =====  =====  ====
-
-The nominal skew on these paths is at most 30 ps, and the hold check sees
-at most 66 ps, because the derates act on the parts of the two clock paths
-that are not shared. Between registers they add 21 ps on average and up to
-37 ps. 2,236 buffers sit between registers whose clocks pass through
-different clock gates, or through a gate on one side only, and 2,010 of them
-are in front of scan inputs, where a chain stitched by placement crosses
-from one branch of the tree to another. 1,270 sit on paths from input ports,
-whose minimum input delay is zero against the reference register, and 905
-of these are on ``wdb_in_data``. 667 sit between registers behind the same
-gates. The 223 in front of SRAM inputs, 182 of them at ``u_sm_mem``, rest on
-the typical-only models, so their count is an estimate.
+1,102 of the buffers sit on paths from input ports, whose minimum input
+delay is zero against the mean register arrival: 760 on ``wdb_in_data``,
+192 on ``smp_data``, 81 on ``pri_data``, 36 on ``apb_pwdata``, 25 on
+``scan_in`` and 8 on single-bit inputs. Such a path needs the hold time, the
+8 ps of uncertainty and the flow's 15 ps of margin, less what its capturing
+register gains by arriving before the mean, so each input bit takes about
+one buffer. 432 sit between registers whose clocks pass through different
+gates, where the derates act on the parts of the two clock paths that are
+not shared, and 6 between registers behind the same gate. The skew as the
+hold check times it ranges from -11.7 to 58.8 ps on these paths.
 
 Port drivers and loads
 ~~~~~~~~~~~~~~~~~~~~~~

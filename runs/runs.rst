@@ -239,3 +239,93 @@ without taps and fill.
      - 0 (router); 0 (deck, sampled windows)
      - 54,347 placed
      - 7,837.5
+   * - 2026-12-25-tree (trials 1 and 4)
+     - scripts of the working copy on 09e1f35, from the release run's placement
+     - tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2,329 and 1,843 hold buffers after the tree
+     - 
+   * - 2026-12-25-tree (trial 2)
+     - scripts of the working copy on 09e1f35, from the release run's placement
+     - global route
+     - -3.8 (global route)
+     - 
+     - 
+     - 0
+     - 
+     - 1,892 + 219 hold buffers
+     - 
+   * - 2026-12-25-tree (trial 3)
+     - scripts of the working copy on 09e1f35, from the release run's placement
+     - global route
+     - +1.7 (global route)
+     - 
+     - 
+     - 0
+     - 
+     - 2,379 + 332 hold buffers
+     - 
+   * - 2026-12-25-tree (trial 6)
+     - scripts of the working copy on 09e1f35, from the release run's placement
+     - global route
+     - +0.3 (global route)
+     - 
+     - 
+     - 0
+     - 
+     - 1,475 + 49 hold buffers
+     - 
+   * - 2026-12-25-tree (trial 7)
+     - scripts of the working copy on 09e1f35, from the release run's placement
+     - global route
+     - +0.3 (global route)
+     - 
+     - 
+     - 0
+     - 
+     - 1,466 + 49 hold buffers
+     - 
+   * - 2026-12-25-tree (trial 8)
+     - scripts of the working copy on 09e1f35, from the release run's placement
+     - global route
+     - +0.7 (global route)
+     - 
+     - 
+     - 0
+     - 
+     - 1,564 + 176 hold buffers
+     - 
+   * - 2026-12-25-tree (trial 9)
+     - scripts of the working copy on 09e1f35, from the release run's placement
+     - global route
+     - -4.3 (global route)
+     - 
+     - 
+     - 0
+     - 
+     - 1,345 + 99 hold buffers
+     - 
+   * - 2026-12-25-tree (trial 10)
+     - scripts of the working copy on 09e1f35, from the release run's placement
+     - global route
+     - +0.7 (global route)
+     - 
+     - 
+     - 0
+     - 
+     - 1,209 + 89 hold buffers
+     - 
+   * - 2026-12-25-tree (run T)
+     - e2ab2a1, ``make signoff`` on a clean clone (stopped at the views check); ECO, views and sign-off at ab57133 on its build
+     - flow, timing ECO (2 swaps), views (check fails on ``scan_out`` in shift), sign-off FAIL (``clocks``, ``electrical``)
+     - +23.1 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - 0
+     - 0 (router); 0 (deck, sampled windows)
+     - 50,722 placed; 1,540 hold buffers
+     - 7,499.2

@@ -1,0 +1,217 @@
+2026-12-25-tree: a shallower, balanced clock tree
+=================================================
+
+Release 1.0 clocked its 8,804 ``clk`` registers at 394.7 to 494.4 ps at SS
+(mean 450.5) through 7 to 11 buffer levels, and hold repair inserted 4,173
+buffers. These trials changed only the tree step's scripts, from the placed
+database of the release run (its ``3_place.odb``, copied into a scratch work
+folder), and were judged after the tree and after global routing. Each ran
+``do-4_1_cts`` and ``do-5_1_grt`` of the flow at six or eight threads.
+
+Cause
+-----
+
+The tree step's log of the release run and the clock paths of its routed
+database showed three causes.
+
+- Each of the 23 ``clk`` gates drove a tree of its own. The detector's gate
+  (4,306 registers over 117 x 88 um) stood four buffers below the port and
+  had five more below it. The front end's pipeline gate (797 registers) had
+  its registers spread over the whole west half.
+- The tree builder then balanced the sub-trees with chains of delay
+  buffers: five in a row from the port to the centre in front of the 488
+  registers behind no gate, and enough above the small gates of the sample
+  packer to put nine buffers over them, whose registers then arrived up to
+  28 ps after the mean. The mean followed the slowest sub-tree.
+- The slew repair split a net by taking the sinks farthest from its driver,
+  which gave the second driver sinks on both sides of the first:
+  ``clkbuf_split_1`` drove a leaf buffer 73 um away, 70 ps for that stage.
+
+Trials
+------
+
+The insertion delay below is the mean over the ``clk`` registers at SS,
+midway between early and late arrival. After the tree it is the mean that
+the tree step prints (its macro targets plus the advance); after global
+routing it was timed with the global-route parasitics in a session of its
+own, which reads about 7% above the extracted figure (release 1.0: 482.7
+against 450.5 ps). Hold buffers are those that repair printed after the tree
+and after global routing.
+
+=====  ===============================================  =====  ============  ========================
+Trial  Change from the one before                       Tree   Hold buffers  Global route, mean
+                                                        mean   tree + route  (min to max)
+=====  ===============================================  =====  ============  ========================
+1.0    release 1.0, for comparison                      472    3,828 + 345   482.7 (424.5 to 533.2)
+1      gates of more than 96 registers cloned, one      451    2,329         not run
+       clone per compact group, each with its own tree
+2      groups of at most 36, each gate drives its       458    1,892 + 219   467.7 (407.8 to 540.0)
+       registers (ICGx4), the tree builder skips
+       their nets
+3      the tree builder's delay buffers removed         381    2,379 + 332   390.5 (322.6 to 468.0)
+4      equal groups, ICGx5, escaped net names fixed,    383    1,843         not run
+       one buffer in front of the ungated tree
+5      stopped: the alignment step timed every          
+       register seven times
+6      up to three buffers for the ungated tree,        383    1,475 + 49    399.2 (363.1 to 462.0)
+       stage offsets at SS only, fakerams 90 ps
+       ahead
+7      an early stage padded with one buffer, west      383    1,466 + 49    399.0 (363.4 to 462.5)
+       -28 and east +15 ps
+8      groups also cut to 24 um, gate clusters moved    387    1,564 + 176   403.2 (328.8 to 427.6)
+       to a nearer branch of any level
+9      a second driver for branches that reach          383    1,345 + 99    405.3 (350.8 to 439.3)
+       farther than 40 um instead of moves, a
+       weaker macro buffer for an early pin
+10     no second drivers, gates a level short get a     388    1,209 + 89    406.6 (368.2 to 435.0)
+       buffer
+=====  ===============================================  =====  ============  ========================
+
+The tree mean is in ps at SS on the tree step's estimated wires, the global
+route figures in ps. Hold buffers are the counts that repair printed.
+
+Notes on the trials
+-------------------
+
+Trial 1 left each clone a tree of its own, and the tree builder's latency
+balancer still padded the small trees to the slowest. Trial 2 made every gate
+a leaf, which took the levels under the gates away, but the balancer then
+inserted 108 delay buffers on ``clk``, up to five on one path. Removing them
+(trial 3) brought the mean down by about 90 ps. Trial 3 also showed two
+faults of its own: the tree builder built trees under the 14 gates whose net
+names hold brackets, because it reads the skip list with the escapes
+removed, and the 488 ungated registers arrived 50 ps ahead of the gated
+ones, whose gate delay they lack. Trial 4 renamed those nets and put one
+buffer in front of the ungated tree; two were needed (trial 6).
+
+Trial 4 also put 711 hold buffers in front of fakeram inputs, because the
+registers that write them no longer arrived late, and a 60 ps advance at SS
+is only about 35 ps at FF. With the fakeram pins hung 90 ps ahead (trial 6)
+none were left after the tree.
+
+In trial 6 the east pass-through stage came out 50 ps late, because no tree
+net within reach gave its target. Trial 7 takes an earlier net and pads the
+stage with one buffer.
+
+At global route the latest gates were those whose cluster buffer hung on a
+branch 94 um away, on the far side of a cut of the H-tree, and the gates of
+the front-end pipeline, whose groups spread over 40 um. Trial 8 limited the
+groups to 24 um of half-perimeter, which fixed the second cause, and moved
+two cluster buffers to a nearer branch net, but one of a higher level, which
+put 170 registers one level short. Trial 9 gave far branches a second driver instead, whose seven
+loads made them later still (latest gate inputs 379 ps against 369 ps).
+Trial 10 drops both and pads the one gate that the tree builder hung a level
+short (in trial 9 its registers came about 50 ps early). The far clusters stay, and the latest registers are theirs.
+
+In trial 10 the earliest registers were those of the west pass-through stage,
+38 ps ahead of the mean on global-route wires for a target of -28 ps after the
+tree, against +28 ps for the latest gates, 66.8 ps in all. The release run
+hangs the west stage at -20 ps, which trades some input hold buffers on
+``wdb_in_data`` for the spread.
+
+Run T: the routed block
+-----------------------
+
+Run T is ``make signoff`` of commit e2ab2a1 (the tree of trial 10 with the
+west stage at -20 ps) on a clean clone, with an empty ``HOME`` and eight
+threads. It rebuilt the block from synthesis. Synthesis and placement came
+out as in release 1.0, and the placement chains were the same file. The tree
+step printed::
+
+    [INFO FLW-0944] cts: 22 clock gates cloned into 274 more, groups of at most 36 registers
+    [INFO FLW-0945] cts: 316 clock gates drive their registers as leaves (ICGx5_ASAP7_75t_R)
+    [INFO FLW-0946] cts: 75 delay buffers of the tree builder removed
+    [INFO FLW-0952] cts: gates 4 1 5 295 (buffers above, count), 1 buffers added to reach 5
+    [INFO RSZ-0032] Inserted 1445 hold buffers.
+
+Global routing had no overflow and added 95 hold buffers, and detailed
+routing ended with no violation. The timing ECO, still at its 3 ps target,
+found +19.6 ps of setup at SS and swapped nothing. The views were written,
+and ``make views-check`` failed, which stopped ``make signoff`` before the
+sign-off::
+
+    scan_out  setup  none      none                      FAIL
+
+In shift mode OpenSTA passes no clock edge through a gate whose test enable
+is held, and after the second stitch every chain ended on a flop behind a
+gate, so no path to ``scan_out`` was timed in that mode.
+
+Commit ab57133 raised the ECO's setup target to 23 ps. On a copy of run T's
+build at that commit, ``make eco`` swapped ``u_frontend/u_loop/proportional[6]``
+from RVT to SLVT in two steps (+19.6 to +23.1 ps at SS, hold at FF unchanged
+at +10.8 ps), ``make views`` wrote the views again with the same views-check
+failure, and ``signoff run --record`` wrote ``runs/signoff.csv`` and
+printed::
+
+    FAIL  electrical   12 of 13 items passed, 123 s
+            fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[0], scan_out[7]
+    FAIL  clocks       14 of 16 items passed, 427 s
+            fail slew/func/TT: 68.693 ps (at most 60), u_frontend/u_fetch/window_a[19]$_SDFF_PP0_/CLK; 33 of 9018 pins over
+    SIGNOFF FAIL itd (not signed off): 27 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, record
+
+Every other check passed, equivalence among them with the 274 cloned gates. The four-state simulation (XCHECK PASS) and the floorplan
+check passed on the final database. The figures below come from this
+database, by ``make clock-insertion``, ``make hold-buffers``, ``make
+vt-mix`` and ``make integration-figures``.
+
+Three faults remain, each from the new steps.
+
+- ``port_buffers``: the second stitch connects the first flop of a chain to
+  the net of the ``scan_in`` pin and the last to the ``scan_out`` pin,
+  past the port buffers that the flow inserted at placement. Where hold
+  repair later put no buffer on the path (``scan_in[0]``, ``scan_out[7]``),
+  the port meets a flop.
+- ``scan_out`` in the views check, as above.
+- Clock-pin slew at TT: 33 pins behind leaf gates read up to 68.7 ps
+  extracted. A gate drives up to 36 registers over up to 24 um, and the
+  slew repair after the tree sizes a gate up to ICGx5 but splits only
+  buffer-driven nets, so a gate over the 48 ps target at the slow corner
+  stays over it.
+
+Before and after
+----------------
+
+Release 1.0 is its release run (2026-12-25-release); run T as above, after
+the ECO at ab57133. Times are in ps at the corner named. The insertion
+delays, levels and hold buffers come from ``make clock-insertion`` and
+``make hold-buffers``, and the slacks, power and IR drop from the sign-off.
+
+=============================================  ============================  ============================
+Figure                                         Release 1.0                   Run T
+=============================================  ============================  ============================
+``clk`` registers at SS: mean (min to max)     450.5 (394.7 to 494.4)        364.1 (333.2 to 404.8)
+spread at SS                                   99.7                          71.6
+``clk`` registers at FF: mean (min to max)     263.7 (235.5 to 294.6)        218.9 (197.2 to 251.3)
+buffer levels from the port (mean)             7 to 11 (9.2)                 6 to 8 (6.1)
+``clk`` tree cells                             971 buffers, 24 gates         178 buffers, 298 gates
+``pclk`` tree cells                            79 buffers, 20 gates          14 buffers, 20 gates
+hold buffers, after the tree + global route    3,828 + 345 = 4,173           1,445 + 95 = 1,540
+hold buffer area                               304.2 um2                     112.3 um2
+hold buffers by endpoint: SI, D, SRAM input    2,631, 1,319, 223             189, 1,345, 6
+by cause: port paths, other gates, same gates  1,270, 2,236, 667             1,102, 432, 6
+of them on ``wdb_in_data``                     905                           760
+skew as timed on these paths                   -5.1 to 66.0                  -11.7 to 58.8
+``u_sm_mem`` ahead of the mean, SS and FF      13 and 4                      52 and 33
+fakeram pins ahead of the mean, SS             44.9 to 60.0                  88.5 to 93.1
+setup ``func`` SS / TT / FF                    +22.3 / +189.1 / +264.2       +23.1 / +175.1 / +253.3
+setup ``shift`` SS / TT / FF                   +940.4 / +1,020.3 / +1,060.4  +938.5 / +1,018.1 / +1,059.1
+hold, both modes, SS / TT / FF                 +31.8 / +19.5 / +7.2          +14.4 / +13.4 / +10.2
+clock-pin slew at TT (limit 60)                38.0                          68.7, 33 pins over
+skew at ``clk`` port registers, SS             44.0                          31.0
+cell area                                      7,837.5 um2                   7,499.2 um2
+placed cells                                   54,347                        50,722
+power at the workload, SS (clock network)      46.0 mW (4.62)                44.5 mW (3.33)
+Vt mix: SLVT, LVT, RVT                         22.1%, 10.8%, 67.1% of        23.4%, 11.7%, 65.0% of
+                                               54,209                        50,584
+IR drop at SS, VDD and VSS                     1.17%, 1.31%                  1.16%, 1.20%
+=============================================  ============================  ============================
+
+Hold buffers by port group in run T, all but 18 of them placed after the
+tree: ``wdb_in_data`` 760, ``smp_data`` 192, ``pri_data`` 81,
+``apb_pwdata`` 36, ``scan_in`` 25, ``wdb_in_valid`` 5 and three more. An
+input's minimum delay is zero at the mean register arrival, so a path from a
+port needs the hold time, the 8 ps of uncertainty and the flow's 15 ps of
+margin, less what its capturing register gains by arriving before the mean.
+The west pass-through stage arrives 31 ps before the mean at SS and 22 ps at
+FF, so ``wdb_in_data`` needs about one buffer a bit. The ``smp``, ``pri`` and
+APB input registers stand at the mean and need one or two.

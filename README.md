@@ -12,110 +12,96 @@ its ports and registers in the Chegutu-ITD interface, both in `doc/`.
 
 ![routed layout](doc/images/itd_routed.png)
 
-The picture is the routed database of the release run of
-2026-12-25-release (`make signoff` of commit 1c19483 from a clean checkout),
-without the power grid.
-`doc/images/itd_placed.png` is the placed database of run G of
-2026-12-24-regfile.
+The picture is the routed database of run T of 2026-12-25-tree (the flow of
+commit e2ab2a1 with the timing ECO of ab57133), without the power grid.
+`doc/images/itd_placed.png` is its placed database.
 
 ## Status
 
-This is **release 1.0**, and the block is **signed off**. `make signoff` of
-commit 1c19483 on a clean clone (the release run of 2026-12-25-release, 88
-minutes on eight threads) rebuilt the block from synthesis, ran the timing
-ECO, built and checked the hand-off views, and printed SIGNOFF PASS (30
-checks passed, the faults and the record among them, 4 not applicable, the
-lock compared). Every project script passed, and `signoff run --release` on
-the same database, at commit 6d10d6f (which adds only `signoff/pending`),
-printed SIGNOFF PASS as well. The RTL was frozen at commit 5e600eb and
-changed after the freeze for review cases S1, S2 and F3 and for the readout
-path that S1 lengthened (commits 644cbf3, 9900101 and 2772611). The outline
-stays as frozen (die 238.14 x 119.07 um, core 235.98 x 116.91 um), and the
-locked limits hold it as a goal. The release run reproduced run S of
-2026-12-25-closure (commit 2ccdc9b) figure for figure, since no flow input
-changed between them. Every figure below comes from the release run unless
-its row names another.
+**Release 1.0 is commit 1c19483 and is signed off.** `make signoff` of that
+commit on a clean clone (the release run of 2026-12-25-release) printed
+SIGNOFF PASS with every project script passing, `signoff run --release`
+passed on the same database, and that checkout still builds it. The hand-off
+views and the integration notes (`doc/integration.rst`) describe release 1.0.
 
-| Target | Required | Measured | Run |
+Main carries the work toward release 1.1, a shallower and balanced clock
+tree with the scan chains stitched again after it, and is **not signed
+off**. Large clock gates are cloned into groups of at most 36 registers and
+every gate drives its registers as a leaf of one H-tree, the tree builder's
+delay buffers are removed, the fakeram clock pins hang 90 ps ahead of the
+register mean and the register file's 60 ps, the chains are stitched leaf by
+leaf before hold repair, and the timing ECO keeps 23 ps of setup slack
+(specification, Clock tree and Scan). Run T of 2026-12-25-tree built this
+flow with `make signoff` from a clean clone. Its views check failed, and the
+sign-off on its database at commit ab57133 printed SIGNOFF FAIL on clock-pin
+slew at TT and on two scan ports without a buffer. Every figure below comes
+from run T unless its row names another, and the release 1.0 figure stands
+beside it.
+
+| Target | Required | Run T | Release 1.0 |
 |---|---|---|---|
-| Setup at SS / TT / FF, func (sign-off) | >= 0 | +22.3 / +189.1 / +264.2 ps | release run |
-| Setup at SS / TT / FF, shift (sign-off) | >= 0 | +940.4 / +1,020.3 / +1,060.4 ps | release run |
-| Hold at SS / TT / FF, both modes (sign-off) | >= 0 | +31.8 / +19.5 / +7.2 ps | release run |
-| TNS, every mode and corner | 0 | 0 | release run |
-| Slew, capacitance, fanout (sign-off `electrical`) | <= 0.2 ns | met | release run |
-| Clock-pin slew at TT (sign-off `clocks`) | <= 60 ps | 38.0 ps | release run |
-| Skew at port registers, clk, SS | <= 58.8 ps | 44.0 ps | release run |
-| Detailed routing | no violation | 0 | release run |
-| DRC (kit deck, sampled windows) | 0 | 0 | release run |
-| LVS (traced, no kit deck) | clean | 0 shorts, 0 of 54,909 nets open | release run |
-| Static IR drop at SS | <= 2% per rail | VDD 1.17%, VSS 1.31% (from the M9 pins, no bump map) | release run |
-| Power at the workload, SS | estimate | 46.0 mW | release run |
-| Die area (outline goal of the limits) | 28,354 to 28,357 um2 | 28,355 um2 | release run |
-| Placed instances | about 47,000 cells | 54,347 with tree, repair and taps (47,433 synthesized) | release run |
-| Utilization | 54% at start | 60.3% placed | release run |
-| Load cycles | <= 2,800 | 2,390 | bench `workload` |
-| Pass cycles | <= 9,600 | 9,475 | bench `workload` |
-| Four instances at two passes | >= 1,400 Mb/s | 1,468 Mb/s | bench `workload` |
-| Timing-loop latency | <= 12 cycles | 12 (bit-exact with the model) | bench, all runs |
-| First-pass lock at working noise (review R1) | held | 8 of 8 seeds (slicer 4 of 8) | model tests |
-| Frequency pull-in, clean channel at 0.1% from FREQ_INIT 0 (review S1) | FREQ_LAST near 65.5 | 65 | model tests, bench `short` (case `clean`) |
-| Coverage (lines, branches) | >= 90% each | 100%, 99.8% | release run |
-| Mutants (all, control) | >= 26 of 30, >= 14 of 20 | 28 of 30, 18 of 20 | release run |
-| Vt mix (SLVT <= 28%, RVT >= 35%) | both | SLVT 22.1%, RVT 67.1% of 54,209 cells (own script, routed) | release run |
-| Scan shift simulation of the final netlist | every chain flushes | 8 chains, 11,622 bits (own script) | release run |
-| Four-state simulation after reset | no unknown control output | XCHECK PASS (own script) | release run |
-| Faults planted for the own scripts | each script fails | 4 of 4 caught (sign-off `faults`) | release run |
-| Hand-off SDC against the flow SDC, worst slack of every port group, both modes, SS and FF | within 1 ps | within 0.01 ps | release run |
-| Timing models against the flat block, every port group, func, SS and FF | at most 2 ps optimistic | 0.00 ps | release run |
-| Sign-off (`signoff run signoff/itd.toml`), and with `--release` | SIGNOFF PASS | SIGNOFF PASS, both | release run |
+| Setup at SS / TT / FF, func (sign-off) | >= 0, and >= +22.3 ps at SS | +23.1 / +175.1 / +253.3 ps | +22.3 / +189.1 / +264.2 ps |
+| Setup at SS / TT / FF, shift (sign-off) | >= 0 | +938.5 / +1,018.1 / +1,059.1 ps | +940.4 / +1,020.3 / +1,060.4 ps |
+| Hold at SS / TT / FF, both modes (sign-off) | >= 0 | +14.4 / +13.4 / +10.2 ps | +31.8 / +19.5 / +7.2 ps |
+| TNS, every mode and corner | 0 | 0 | 0 |
+| Clock-pin slew at TT (sign-off `clocks`) | <= 60 ps | **68.7 ps, 33 pins over** | 38.0 ps |
+| Port buffers (sign-off `electrical`) | every port buffered | **`scan_in[0]`, `scan_out[7]` meet flops** | met |
+| `clk` register insertion at SS, mean | <= 400 ps | 364.1 ps | 450.5 ps |
+| `clk` register insertion at SS, spread | <= 60 ps | **71.6 ps (333.2 to 404.8)** | 99.7 ps |
+| `clk` register insertion at FF | | 218.9 ps (197.2 to 251.3) | 263.7 ps (235.5 to 294.6) |
+| Buffer levels from the port | | 6 to 8 (mean 6.1) | 7 to 11 (mean 9.2) |
+| Hold buffers | <= 2,000 | 1,540 (112.3 um2) | 4,173 (304.2 um2) |
+| `u_sm_mem` clock pins ahead of the register mean, SS | 45 to 75 ps | 52.1 and 51.8 ps | 13.4 and 12.8 ps |
+| Skew at port registers, clk, SS | <= 58.8 ps | 31.0 ps | 44.0 ps |
+| Cell area | <= 7,837.5 um2 | 7,499.2 um2 | 7,837.5 um2 |
+| Power at the workload, SS (estimate) | <= 46.0 mW | 44.5 mW | 46.0 mW |
+| Static IR drop at SS | <= 2% per rail | VDD 1.16%, VSS 1.20% (from the M9 pins) | VDD 1.17%, VSS 1.31% |
+| Vt mix (SLVT <= 28%, RVT >= 35%) | both | SLVT 23.4%, RVT 65.0% of 50,584 cells | SLVT 22.1%, RVT 67.1% of 54,209 |
+| Detailed routing, DRC (sampled), LVS (traced) | clean | 0, 0, 0 shorts and 0 opens | 0, 0, 0 shorts and 0 opens |
+| Placed instances | about 47,000 cells | 50,722 (47,433 synthesized) | 54,347 |
+| Die area (outline goal of the limits) | 28,354 to 28,357 um2 | 28,355 um2 | 28,355 um2 |
+| Load / pass cycles, four instances | <= 2,800 / <= 9,600, >= 1,400 Mb/s | 2,390 / 9,475, 1,468 Mb/s | the same |
+| Coverage, mutants | >= 90%; >= 26 of 30, >= 14 of 20 | 100% lines, 99.8% branches; 28 of 30, 18 of 20 | the same |
+| Four-state simulation, floorplan check (own scripts) | pass | XCHECK PASS, targets met | pass |
+| Views check (own script) | pass | **fails: no `scan_out` path timed in shift mode** | pass |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL (`clocks`, `electrical`)** | SIGNOFF PASS, and with `--release` |
 
-Figures come from the runs named in `runs/`, each on the commits that its
-record gives. The SRAM figures rest on typical-only models, and power and IR
-drop are estimates for that reason.
+The SRAM figures rest on typical-only models, and power and IR drop are
+estimates for that reason. The records in `runs/` give each run's commits.
 
 ## Closed and open
 
 Closed: specification, reference model and generated cases, RTL of every
-unit with the first-pass search of review case R1 and the fixes of review
-cases S1, S2 and F3, the outline and its goal in the limits, macro models,
-floorplan with every macro's M4 pins on M4 tracks and a placement region for
-the timing loop, pins, power grid, scan swap and stitching, clock tree with
-the macro and pass-through stage clocks set against the register mean and
-the clock-pin slew held with margin, constraints for `func` and `shift`,
-placement, global and detailed routing, the timing ECO (`make eco`), GDS,
-the hand-off views with their read-back check (`make views`), the
-integration notes (`doc/integration.rst`, from the release run), a fault
-for each own script of `make signoff`, coverage in CI, `signoff run --early`
-on the placed database, and release 1.0 from `make signoff` of a clean
-checkout with the sign-off, `--release` and every project script passing.
+unit, the outline and its goal in the limits, macro models, floorplan,
+pins, power grid, constraints for `func` and `shift`, placement, routing,
+the timing ECO, GDS, the hand-off views with their read-back check, the
+integration notes of release 1.0, a fault for each own script of `make
+signoff`, coverage in CI, `signoff run --early` on the placed database, and
+release 1.0. The size row is gone from `signoff/pending`: the locked setting
+`cells` (94,000) is the size check's ceiling, and the specification's Size
+section gives it beside the estimate of about 47,000 placed cells.
 
-Open:
+Open, each listed in `signoff/pending`:
 
-- The locked setting `cells` is 94,000, twice the estimate of about 47,000
-  placed cells in the requirements. It stands in `signoff/pending` as a row
-  of the project's own. The design lies within the size check's bound at
-  either figure (44,596 logic cells as the check counts them).
-- IR drop is measured from the M9 pins rather than from a bump map. The
-  flow's own analysis, without the workload's activity, printed 2.41% on VDD
-  in run K of 2026-12-24-first-pass.
-- DRC is judged on sampled windows only. 24 more draws of the sign-off's
-  DRC on the release database (`--seed` 11 to 38, four seeds left out) found
-  no violation, and with the default draw they covered about 210 of the
-  die's 288 windows (`scripts/drc_windows.py`). Of the 78 windows never
-  drawn, 60 lie mostly over the SRAMs, whose layout the GDS does not hold,
-  and 18 at the die's corners and east edge.
-- The clock pins of the register file `u_detector/u_sm_mem` arrive 13 ps
-  ahead of the register mean at SS, against the 60 ps that the
-  specification plans, and 182 hold buffers stand at its inputs. The
-  register file sits at the east end of the detector, and the best tree
-  net within the 80 um reach of its clock buffers (`clknet_1_1_0_clk_regs`)
-  gave its pins 445 and 450 ps at the tree step against a target of 412 ps
-  (`FLW-0931` in `4_1_cts.log` of the release run). A larger advance needs a
-  buffer chain of its own from the trunk, which the flow does not build. The
-  SRAM figures are estimates.
-- In shift mode OpenSTA passes no clock edge through a clock gate whose SE
-  is held at 1, so the views check compares the shift-mode slack of the
-  ungated registers only. The sign-off times the gated ones.
+- Clock-pin slew at TT: 33 register clock pins behind leaf gates read up to
+  68.7 ps against 60 ps. A leaf gate drives up to 36 registers over up to
+  24 um, and the slew repair after the tree sizes a gate up but splits only
+  nets that a buffer drives.
+- Port buffers: the second stitch connects the chains to the `scan_in` and
+  `scan_out` port nets past the port buffers of placement, and where no hold
+  buffer came between, the port meets a flop (`scan_in[0]`, `scan_out[7]`).
+- The views check fails on `scan_out` in shift mode. OpenSTA passes no clock
+  edge through a gate whose test enable is held, and every chain now ends on
+  a flop behind a gate, so no path to `scan_out` is timed in that mode.
+- The `clk` register spread at SS is 71.6 ps against 60 ps: the west
+  pass-through stage stands 30.9 ps ahead of the mean for the input hold of
+  `wdb_in_data`, and the gates at the far end of one branch of the gates'
+  tree 40.7 ps behind it.
+- Release 1.1 itself: `make signoff` of a release commit on a clean clone,
+  `--release`, and the integration notes and views of 1.1.
+- IR drop is measured from the M9 pins without a bump map, DRC covers about
+  210 of the 288 windows (release 1.0 database), and in shift mode the views
+  check compares the ungated registers only, as in release 1.0.
 
 Four mutants survive the sign-off's draw (1, 18, 91 and 106) and have no
 better test. Reading the RTL found none of them visible at the ports with
@@ -156,7 +142,7 @@ KLayout, Python 3 with NumPy, and pytest (installed by `.ci/run`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI (about 12 minutes): model tests, four-state check, bench, coverage and mutants, flow to global placement with its checks, `signoff run --early` |
+| `make ci` | the CI (about 11 minutes): model tests, four-state check, bench, coverage and mutants, flow to global placement with its checks, `signoff run --early` |
 | `make cases` | writes the test cases from the reference model |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan and placement (ORFS, results in `build/itd`) |
@@ -167,7 +153,7 @@ KLayout, Python 3 with NumPy, and pytest (installed by `.ci/run`).
 | `make signoff` | the flow from a clean build, the timing ECO, the views, the sign-off command and the project's own scripts (four-state and scan shift simulations, Vt mix, floorplan check) |
 | `signoff run signoff/itd.toml --only faults` | the faults check alone (about 12 minutes, most of it two scan shift simulations) |
 | `make clock-insertion` | clock insertion delay of the routed block from the clock ports to the register and SRAM clock pins, at SS and at FF (reports in `build/itd/reports`) |
-| `make hold-buffers` | hold buffers of the routed block by stage, endpoint class, clock skew at FF and master |
+| `make hold-buffers` | hold buffers of the routed block by stage, endpoint class, clock skew at FF, port group and master |
 | `make integration-figures` | the pin, supply, scan-chain and sign-off figures that the integration notes quote, from a routed database and its sign-off report |
 | `signoff run signoff/itd.toml --only drc --seed N --out build/signoff/drc-N` | another draw of 58 DRC windows; `$PYTHON_EXE scripts/drc_windows.py build/signoff/itd build/signoff/drc-N ...` counts the distinct windows of several draws |
 
