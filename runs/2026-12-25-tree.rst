@@ -150,7 +150,9 @@ printed::
     SIGNOFF FAIL itd (not signed off): 27 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, record
 
 Every other check passed, equivalence among them with the 274 cloned gates. The four-state simulation (XCHECK PASS) and the floorplan
-check passed on the final database. The figures below come from this
+check passed on the final database, and the scan shift simulation flushed
+every chain of the restitched netlist (``SCAN PASS: 8 chains, longest 1258
+flops, 11622 bits checked``). The figures below come from this
 database, by ``make clock-insertion``, ``make hold-buffers``, ``make
 vt-mix`` and ``make integration-figures``.
 
@@ -163,10 +165,13 @@ Three faults remain, each from the new steps.
   the port meets a flop.
 - ``scan_out`` in the views check, as above.
 - Clock-pin slew at TT: 33 pins behind leaf gates read up to 68.7 ps
-  extracted. A gate drives up to 36 registers over up to 24 um, and the
-  slew repair after the tree sizes a gate up to ICGx5 but splits only
-  buffer-driven nets, so a gate over the 48 ps target at the slow corner
-  stays over it.
+  extracted, the worst at ``u_frontend/u_fetch/window_a[19]``. Groups of
+  fewer than 16 registers are not cut for their span, and the widest came
+  out scattered: a gate of the front-end pipeline drives 8 registers over
+  101 um of half-perimeter, one of the snapshot registers 8 over 70 um, and
+  two of the sample packer 12 over 51 um. The slew repair after the tree saw
+  them under its 48 ps target on estimated wires, and it splits only
+  buffer-driven nets.
 
 Before and after
 ----------------

@@ -62,7 +62,7 @@ beside it.
 | Die area (outline goal of the limits) | 28,354 to 28,357 um2 | 28,355 um2 | 28,355 um2 |
 | Load / pass cycles, four instances | <= 2,800 / <= 9,600, >= 1,400 Mb/s | 2,390 / 9,475, 1,468 Mb/s | the same |
 | Coverage, mutants | >= 90%; >= 26 of 30, >= 14 of 20 | 100% lines, 99.8% branches; 28 of 30, 18 of 20 | the same |
-| Four-state simulation, floorplan check (own scripts) | pass | XCHECK PASS, targets met | pass |
+| Four-state and scan shift simulations, floorplan check (own scripts) | pass | XCHECK PASS; SCAN PASS, 8 chains, 11,622 bits; targets met | pass |
 | Views check (own script) | pass | **fails: no `scan_out` path timed in shift mode** | pass |
 | Sign-off | SIGNOFF PASS | **SIGNOFF FAIL (`clocks`, `electrical`)** | SIGNOFF PASS, and with `--release` |
 
@@ -84,9 +84,10 @@ section gives it beside the estimate of about 47,000 placed cells.
 Open, each listed in `signoff/pending`:
 
 - Clock-pin slew at TT: 33 register clock pins behind leaf gates read up to
-  68.7 ps against 60 ps. A leaf gate drives up to 36 registers over up to
-  24 um, and the slew repair after the tree sizes a gate up but splits only
-  nets that a buffer drives.
+  68.7 ps against 60 ps. Groups of fewer than 16 registers are not cut for
+  their span, and a few came out scattered (8 registers over 101 um of
+  half-perimeter under one gate), and the slew repair after the tree saw them
+  under its target on estimated wires.
 - Port buffers: the second stitch connects the chains to the `scan_in` and
   `scan_out` port nets past the port buffers of placement, and where no hold
   buffer came between, the port meets a flop (`scan_in[0]`, `scan_out[7]`).
