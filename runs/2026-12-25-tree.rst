@@ -220,3 +220,37 @@ margin, less what its capturing register gains by arriving before the mean.
 The west pass-through stage arrives 31 ps before the mean at SS and 22 ps at
 FF, so ``wdb_in_data`` needs about one buffer a bit. The ``smp``, ``pri`` and
 APB input registers stand at the mean and need one or two.
+
+Run U: scan ports and chain ends
+--------------------------------
+
+Run U starts from run T's placement with the flow of ab57133 and two changes
+of the scan scripts, which land with this record. The second stitch starts a
+chain on the output of the ``scan_in`` pin's input buffer and ends it on the
+input of the ``scan_out`` pin's output buffer, and it ends every chain on a
+flop behind no clock gate as well as on no synchronizer's first stage. It
+ran ``do-4_1_cts`` to ``do-finish`` at six threads, then ``make eco``, ``make
+views``, ``signoff run --record``, ``make clock-insertion``, ``make
+hold-buffers``, ``make vt-mix``, ``make check-floorplan`` and the scan shift
+simulation on its database. ``runs/signoff.csv`` holds its figures.
+
+- The views check passed, ``scan_out`` included (setup 87.3 ps and hold 95.8
+  ps in ``func`` at SS).
+- The sign-off printed ``SIGNOFF FAIL itd (not signed off): 28 passed;
+  failed: clocks``. ``electrical`` passed. Clock-pin slew at TT read 64.4 ps
+  at ``u_frontend/u_fetch/window_a[19]``, 20 of 9,018 pins over 60 ps.
+- The timing ECO swapped three cells for +31.7 ps at SS, and the sign-off
+  read setup +32.8 / +176.8 / +254.1 ps in ``func`` and hold +16.1 / +14.2 /
+  +9.9 ps at SS / TT / FF.
+- ``clk`` registers at SS 366.7 ps (333.9 to 405.4, spread 71.5), at FF
+  221.0 ps (198.1 to 251.8), 6 to 8 levels. ``u_sm_mem`` 51.4 and 51.1 ps
+  ahead at SS, 32.3 and 32.1 ps at FF.
+- 1,452 + 79 = 1,531 hold buffers (111.6 um2): SI 199, D 1,326, SRAM input
+  6; port paths 1,098 (``wdb_in_data`` 760), other gates 427, same gates 6.
+- Cell area 7,500.9 um2, 50,740 placed cells, power 44.5 mW (clock network
+  3.33 mW), IR drop VDD 1.16% and VSS 1.20%, Vt mix SLVT 23.4%, LVT 11.7%,
+  RVT 64.9% of 50,602 cells. SCAN PASS (8 chains, 11,622 bits), floorplan
+  targets met, faults 4 of 4.
+
+The slew and the spread stay open. Run V, with groups of any size cut for
+their span, was started on the same placement and has not finished.

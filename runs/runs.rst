@@ -329,3 +329,13 @@ without taps and fill.
      - 0 (router); 0 (deck, sampled windows)
      - 50,722 placed; 1,540 hold buffers
      - 7,499.2
+   * - 2026-12-25-tree (run U)
+     - ab57133 with the scan port and chain-end changes of the scan scripts (landed with its record), from run T's placement, six threads
+     - tree to GDS, timing ECO (3 swaps), views and views check pass, sign-off FAIL (``clocks`` only), own scripts pass
+     - +32.8 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0 (router); 0 (deck, sampled windows)
+     - 50,740 placed; 1,531 hold buffers
+     - 7,500.9

@@ -13,6 +13,36 @@ set block [ord::get_db_block]
 set flops [scan_flops $block]
 set receivers [scan_receivers $flops {rst_n presetn}]
 
+# OpenSTA passes no clock edge through a gate whose test enable is held, so in
+# shift mode it times no path from a gated flop to scan_out. Each chain therefore
+# ends on a flop behind no clock gate as well as on no synchronizer's first stage.
+proc scan_behind_gate {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set chain_ends_avoided $receivers
+dict for {flop clock} $flops {
+  if {[scan_behind_gate $flop]} {
+    dict set chain_ends_avoided $flop 1
+  }
+}
+
 # leaves: {net x y {{flop x} ...}}
 proc scan_leaves {flops clock} {
   set members {}
@@ -91,7 +121,7 @@ set stitched {}
 set index 0
 foreach chain $chains {
   lassign $chain clock order
-  set order [scan_connect_chain $block $index $order $receivers]
+  set order [scan_connect_chain $block $index $order $chain_ends_avoided]
   lappend stitched [list $clock $order]
   utl::info FLW 926 "scan: chain $index on $clock restitched by leaf, [llength $order] flops, ends on [[lindex $order end] getName]"
   incr index

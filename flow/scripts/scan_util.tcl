@@ -170,14 +170,40 @@ proc scan_connect_chain {block index order receivers} {
   }
   set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
+  # once the ports are buffered, the chain starts after the input buffer and ends
+  # on the output buffer's input
   set previous [scan_port_net $block "scan_in\[$index\]"]
+  set input_buffer [scan_port_buffer $previous input]
+  if {$input_buffer ne ""} {
+    set previous [[$input_buffer getFirstOutput] getNet]
+  }
   foreach flop $order {
     [$flop findITerm SI] connect $previous
     set previous [scan_output_net $block $flop]
   }
-  scan_free_output $block "scan_out\[$index\]"
-  [$block findBTerm "scan_out\[$index\]"] connect $previous
+  set output_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set output_buffer [expr {$output_net eq "NULL" ? "" : [scan_port_buffer $output_net output]}]
+  if {$output_buffer ne ""} {
+    [$output_buffer findITerm A] connect $previous
+  } else {
+    scan_free_output $block "scan_out\[$index\]"
+    [$block findBTerm "scan_out\[$index\]"] connect $previous
+  }
   return $order
+}
+
+# the buffer that a port net feeds (input) or that drives it (output), if any
+proc scan_port_buffer {net direction} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {$direction eq "input" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+      lappend found [$iterm getInst]
+    }
+  }
+  if {[llength $found] == 1 && [string match BUF* [[[lindex $found 0] getMaster] getName]]} {
+    return [lindex $found 0]
+  }
+  return ""
 }
 
 # chain order file; each flop shifts in the complement of the one before it

@@ -12,8 +12,8 @@ its ports and registers in the Chegutu-ITD interface, both in `doc/`.
 
 ![routed layout](doc/images/itd_routed.png)
 
-The picture is the routed database of run T of 2026-12-25-tree (the flow of
-commit e2ab2a1 with the timing ECO of ab57133), without the power grid.
+The picture is the routed database of run U of 2026-12-25-tree, which was
+built with this checkout's flow, without the power grid.
 `doc/images/itd_placed.png` is its placed database.
 
 ## Status
@@ -32,39 +32,41 @@ delay buffers are removed, the fakeram clock pins hang 90 ps ahead of the
 register mean and the register file's 60 ps, the chains are stitched leaf by
 leaf before hold repair, and the timing ECO keeps 23 ps of setup slack
 (specification, Clock tree and Scan). Run T of 2026-12-25-tree built this
-flow with `make signoff` from a clean clone. Its views check failed, and the
-sign-off on its database at commit ab57133 printed SIGNOFF FAIL on clock-pin
-slew at TT and on two scan ports without a buffer. Every figure below comes
-from run T unless its row names another, and the release 1.0 figure stands
-beside it.
+flow with `make signoff` from a clean clone, and its views check and two
+scan ports without a buffer failed. Run U rebuilt it from run T's placement
+with the chains started after the input buffers, ended on the output buffers
+and ended on ungated flops, which is this checkout's flow. Its views check
+passed, and the sign-off printed SIGNOFF FAIL on clock-pin slew at TT alone
+(28 checks passed, the faults among them). Every figure below comes from run
+U, and the release 1.0 figure stands beside it.
 
-| Target | Required | Run T | Release 1.0 |
+| Target | Required | Run U | Release 1.0 |
 |---|---|---|---|
-| Setup at SS / TT / FF, func (sign-off) | >= 0, and >= +22.3 ps at SS | +23.1 / +175.1 / +253.3 ps | +22.3 / +189.1 / +264.2 ps |
-| Setup at SS / TT / FF, shift (sign-off) | >= 0 | +938.5 / +1,018.1 / +1,059.1 ps | +940.4 / +1,020.3 / +1,060.4 ps |
-| Hold at SS / TT / FF, both modes (sign-off) | >= 0 | +14.4 / +13.4 / +10.2 ps | +31.8 / +19.5 / +7.2 ps |
+| Setup at SS / TT / FF, func (sign-off) | >= 0, and >= +22.3 ps at SS | +32.8 / +176.8 / +254.1 ps | +22.3 / +189.1 / +264.2 ps |
+| Setup at SS / TT / FF, shift (sign-off) | >= 0 | +938.0 / +1,017.7 / +1,058.7 ps | +940.4 / +1,020.3 / +1,060.4 ps |
+| Hold at SS / TT / FF, both modes (sign-off) | >= 0 | +16.1 / +14.2 / +9.9 ps | +31.8 / +19.5 / +7.2 ps |
 | TNS, every mode and corner | 0 | 0 | 0 |
-| Clock-pin slew at TT (sign-off `clocks`) | <= 60 ps | **68.7 ps, 33 pins over** | 38.0 ps |
-| Port buffers (sign-off `electrical`) | every port buffered | **`scan_in[0]`, `scan_out[7]` meet flops** | met |
-| `clk` register insertion at SS, mean | <= 400 ps | 364.1 ps | 450.5 ps |
-| `clk` register insertion at SS, spread | <= 60 ps | **71.6 ps (333.2 to 404.8)** | 99.7 ps |
-| `clk` register insertion at FF | | 218.9 ps (197.2 to 251.3) | 263.7 ps (235.5 to 294.6) |
+| Clock-pin slew at TT (sign-off `clocks`) | <= 60 ps | **64.4 ps, 20 pins over** | 38.0 ps |
+| Port buffers (sign-off `electrical`) | every port buffered | met | met |
+| `clk` register insertion at SS, mean | <= 400 ps | 366.7 ps | 450.5 ps |
+| `clk` register insertion at SS, spread | <= 60 ps | **71.5 ps (333.9 to 405.4)** | 99.7 ps |
+| `clk` register insertion at FF | | 221.0 ps (198.1 to 251.8) | 263.7 ps (235.5 to 294.6) |
 | Buffer levels from the port | | 6 to 8 (mean 6.1) | 7 to 11 (mean 9.2) |
-| Hold buffers | <= 2,000 | 1,540 (112.3 um2) | 4,173 (304.2 um2) |
-| `u_sm_mem` clock pins ahead of the register mean, SS | 45 to 75 ps | 52.1 and 51.8 ps | 13.4 and 12.8 ps |
-| Skew at port registers, clk, SS | <= 58.8 ps | 31.0 ps | 44.0 ps |
-| Cell area | <= 7,837.5 um2 | 7,499.2 um2 | 7,837.5 um2 |
+| Hold buffers | <= 2,000 | 1,531 (111.6 um2) | 4,173 (304.2 um2) |
+| `u_sm_mem` clock pins ahead of the register mean, SS | 45 to 75 ps | 51.4 and 51.1 ps | 13.4 and 12.8 ps |
+| Skew at port registers, clk, SS | <= 58.8 ps | 32.8 ps | 44.0 ps |
+| Cell area | <= 7,837.5 um2 | 7,500.9 um2 | 7,837.5 um2 |
 | Power at the workload, SS (estimate) | <= 46.0 mW | 44.5 mW | 46.0 mW |
 | Static IR drop at SS | <= 2% per rail | VDD 1.16%, VSS 1.20% (from the M9 pins) | VDD 1.17%, VSS 1.31% |
-| Vt mix (SLVT <= 28%, RVT >= 35%) | both | SLVT 23.4%, RVT 65.0% of 50,584 cells | SLVT 22.1%, RVT 67.1% of 54,209 |
+| Vt mix (SLVT <= 28%, RVT >= 35%) | both | SLVT 23.4%, RVT 64.9% of 50,602 cells | SLVT 22.1%, RVT 67.1% of 54,209 |
 | Detailed routing, DRC (sampled), LVS (traced) | clean | 0, 0, 0 shorts and 0 opens | 0, 0, 0 shorts and 0 opens |
-| Placed instances | about 47,000 cells | 50,722 (47,433 synthesized) | 54,347 |
+| Placed instances | about 47,000 cells | 50,740 (47,433 synthesized) | 54,347 |
 | Die area (outline goal of the limits) | 28,354 to 28,357 um2 | 28,355 um2 | 28,355 um2 |
 | Load / pass cycles, four instances | <= 2,800 / <= 9,600, >= 1,400 Mb/s | 2,390 / 9,475, 1,468 Mb/s | the same |
 | Coverage, mutants | >= 90%; >= 26 of 30, >= 14 of 20 | 100% lines, 99.8% branches; 28 of 30, 18 of 20 | the same |
 | Four-state and scan shift simulations, floorplan check (own scripts) | pass | XCHECK PASS; SCAN PASS, 8 chains, 11,622 bits; targets met | pass |
-| Views check (own script) | pass | **fails: no `scan_out` path timed in shift mode** | pass |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL (`clocks`, `electrical`)** | SIGNOFF PASS, and with `--release` |
+| Views check (own script) | pass | passes (run T failed it) | pass |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL (`clocks`)** | SIGNOFF PASS, and with `--release` |
 
 The SRAM figures rest on typical-only models, and power and IR drop are
 estimates for that reason. The records in `runs/` give each run's commits.
@@ -83,21 +85,14 @@ section gives it beside the estimate of about 47,000 placed cells.
 
 Open, each listed in `signoff/pending`:
 
-- Clock-pin slew at TT: 33 register clock pins behind leaf gates read up to
-  68.7 ps against 60 ps. Groups of fewer than 16 registers are not cut for
+- Clock-pin slew at TT: 20 register clock pins behind leaf gates read up to
+  64.4 ps against 60 ps. Groups of fewer than 16 registers are not cut for
   their span, and a few came out scattered (8 registers over 101 um of
   half-perimeter under one gate), and the slew repair after the tree saw them
   under its target on estimated wires.
-- Port buffers: the second stitch connects the chains to the `scan_in` and
-  `scan_out` port nets past the port buffers of placement, and where no hold
-  buffer came between, the port meets a flop (`scan_in[0]`, `scan_out[7]`).
-- The views check fails on `scan_out` in shift mode. OpenSTA passes no clock
-  edge through a gate whose test enable is held, and every chain now ends on
-  a flop behind a gate, so no path to `scan_out` is timed in that mode.
-- The `clk` register spread at SS is 71.6 ps against 60 ps: the west
-  pass-through stage stands 30.9 ps ahead of the mean for the input hold of
-  `wdb_in_data`, and the gates at the far end of one branch of the gates'
-  tree 40.7 ps behind it.
+- The `clk` register spread at SS is 71.5 ps against 60 ps: the west
+  pass-through stage stands 32.8 ps ahead of the mean for the input hold of
+  `wdb_in_data`, and gated registers of the sample fetch 38.7 ps behind it.
 - Release 1.1 itself: `make signoff` of a release commit on a clean clone,
   `--release`, and the integration notes and views of 1.1.
 - IR drop is measured from the M9 pins without a bump map, DRC covers about
