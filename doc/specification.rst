@@ -390,9 +390,13 @@ are taken eastward in its lower half and westward in its upper half, and the
 flops of a leaf in the direction of travel. The sequence is then cut into
 chains of equal length with the same ports, so that only the joints between
 leaves cross any skew, and every chain starts and ends near the scan pins on
-the west edge. A chain that would end on a synchronizer's first stage ends on
-the last other flop instead. The chain order file of the hand-off views is
-written from this second stitch.
+the west edge. Each chain starts on the output of its ``scan_in`` pin's input
+buffer and ends on the input of its ``scan_out`` pin's output buffer. A chain
+ends on a flop that is neither a synchronizer's first stage nor behind a
+clock gate, taking the last such flop of its sequence, because OpenSTA passes
+no clock edge through a gate whose test enable is held and would time no
+path to ``scan_out`` in shift mode. The chain order file of the hand-off
+views is written from this second stitch.
 
 Floorplan
 ---------
