@@ -2,7 +2,7 @@ PYTHON ?= python3
 EQ_TAPS ?= 4
 SIGNOFF_CONFIG = signoff/itd.toml
 
-.PHONY: all cases test-model bench mutants coverage xcheck early ci signoff vt-mix unit scan-sim hold-buffers clock-insertion integration-figures
+.PHONY: all cases test-model bench mutants coverage xcheck early ci signoff vt-mix unit scan-sim hold-buffers clock-insertion clock-leaves integration-figures
 
 all: bench
 
@@ -71,6 +71,17 @@ clock-insertion:
 		ITD_SPEF=$(ITD_ROUTED_SPEF) ITD_REPORT=$(ITD_REPORTS)/clock_insertion_ss.rpt ITD_TABLE=$(ITD_REPORTS)/clock_insertion_ss.tsv)
 	$(call orfs_run,scripts/clock_insertion.tcl,clock_insertion_ff,$(ITD_ROUTED_DB),FLW-0993,CORNERS=fast NUM_CORES=$(ITD_CLOCK_THREADS) \
 		ITD_SPEF=$(ITD_ROUTED_SPEF) ITD_REPORT=$(ITD_REPORTS)/clock_insertion_ff.rpt ITD_TABLE=$(ITD_REPORTS)/clock_insertion_ff.tsv)
+
+# clk register arrival by leaf driver at the slow corner, by default on the global
+# routes of the tree's database (ITD_LEAVES_PAR=grt); name ITD_LEAVES_SPEF for a
+# routed database
+ITD_LEAVES_DB ?= $(ITD_RESULTS)/5_1_grt.odb
+ITD_LEAVES_PAR ?= grt
+ITD_LEAVES_SPEF ?=
+
+clock-leaves:
+	$(call orfs_run,scripts/clock_leaves.tcl,clock_leaves,$(ITD_LEAVES_DB),CLOCK-LEAVES written,CORNERS=slow NUM_CORES=$(ITD_CLOCK_THREADS) \
+		ITD_PAR=$(ITD_LEAVES_PAR) ITD_SPEF=$(ITD_LEAVES_SPEF) ITD_OUT=$(abspath $(ITD_REPORTS))/clock_leaves.tsv)
 
 # unit benches of the three sub-tops against the reference model
 unit:

@@ -98,10 +98,14 @@ export POST_GLOBAL_ROUTE_TCL  = $(ITD_FLOW)/scripts/grt_post.tcl
 # register file by ITD_MACRO_CLOCK_ADVANCE_PS and the fakerams by
 # ITD_SRAM_CLOCK_ADVANCE_PS. Tree nets whose pins exceed ITD_CLOCK_SLEW_PS there are
 # repaired in cts_post.tcl, those that reach register or macro clock pins from
-# ITD_CLOCK_SLEW_MARGIN percent below it.
+# ITD_CLOCK_SLEW_MARGIN percent below it. Last, every leaf driver whose registers come
+# more than ITD_LEAF_BAND_PS before the late reference (the time that all but
+# ITD_LEAF_LATE_PERCENT percent of the registers reach) gets ITD_LEAF_PAD_BUFFER pads,
+# after each leaf driver more than ITD_LEAF_LATE_PS after it is hung on a tree net
+# within ITD_LEAF_REACH_UM that brings it nearer.
 export PRE_CTS_TCL              = $(ITD_FLOW)/scripts/cts_pre.tcl
 export POST_CTS_TCL             = $(ITD_FLOW)/scripts/cts_post.tcl
-export ITD_GATE_GROUP_SINKS     = 36
+export ITD_GATE_GROUP_SINKS     = 24
 export ITD_GATE_GROUP_SPAN_UM   = 24
 export ITD_GATE_GROUP_MIN_SINKS = 8
 export ITD_LEAF_GATE            = ICGx5_ASAP7_75t_R
@@ -111,6 +115,11 @@ export CTS_ARGS                 = -sink_clustering_enable -repair_clock_nets \
                                   -buf_list "BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R" \
                                   -root_buf BUFx24_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
+export ITD_LEAF_BAND_PS          = 36
+export ITD_LEAF_LATE_PERCENT     = 3
+export ITD_LEAF_PAD_BUFFER       = BUFx2_ASAP7_75t_R
+export ITD_LEAF_LATE_PS          = 8
+export ITD_LEAF_REACH_UM         = 40
 export ITD_MACRO_CLOCK_ADVANCE_PS = 60
 export ITD_SRAM_CLOCK_ADVANCE_PS  = 90
 export ITD_MACRO_CLOCK_BUFFER     = BUFx24_ASAP7_75t_R

@@ -254,3 +254,83 @@ simulation on its database. ``runs/signoff.csv`` holds its figures.
 
 The slew and the spread stay open. Run V, with groups of any size cut for
 their span, was started on the same placement and has not finished.
+
+Trials 11 to 17: slew, spread and the leaf balance
+--------------------------------------------------
+
+Run V did not finish: the session that started it ended, and its build folder
+was lost with it. The placement was built again with ``make place`` of 7ef78e8
+at eight threads on a new checkout. 7ef78e8's own tree step on it cloned the
+22 clock gates into 277 (274 in run T), so this placement is not run T's. Each trial below
+ran ``do-cts`` and ``do-5_1_grt`` of the flow on a copy of that placement. The
+figures come from the tree step's log and from ``make clock-leaves``
+(``scripts/clock_leaves.tcl``, added with this record), which times the
+``clk`` register clock pins at SS on the stored global routes, or on the
+placement estimate with the tree's M5 wires where a trial stopped before
+global routing. Its "spread" is over the 8,804 register clock pins, without
+the macro pins.
+
+Trial 11 cut every group of more than 48 um of half-perimeter, whatever its
+size (281 clones). The tree builder then built a different tree: two gates
+hung a level short, and the west pass-through stage found no tree net within
+80 um that was not late, so the stage choice, which ranked every late net
+behind every early one, hung it on the clock port's own net. Its registers
+came 120 ps ahead of the mean. At global route the registers spread from
+268.8 to 434.3 ps (165.5). Per leaf driver, trial 11's placement estimate
+after the tree step lay within 5.1 ps (one standard deviation, -14.4 to +8.9
+ps at the extremes) of its global-route figures, so the estimate serves to
+balance the leaves. On 7ef78e8's tree of the same placement (estimate), the
+gate inputs, all five buffers deep, arrived over 40 ps apart: the small gates
+of the front-end pipeline near x = 145 um at -73 ps from the mean, the
+detector's full groups in the north-east at -32 ps. Clock-pin slew
+at TT on the global routes reached 78.0 ps, at a detector gate driving 36
+registers over 23 um: a full group's load, not its span, decided the slew.
+
+Trial 12 let a late stage cost twice its lateness instead of barring it. The
+west stage then took a net 42 ps late, since the nets that would have served
+lay just beyond 80 um. Trial 13 balanced the gates before the ungated
+registers and the stages were hung, found them within 17 ps of their late
+reference there, and was stopped: the spread arises after that point.
+
+Trial 14 balanced every leaf driver at the end of the tree step (the leaf
+balance below) with groups of 36. It added 220 pads, and the stage and the
+macro pins (taken for units by mistake) lost their offsets: 4,156 hold
+buffers after the tree. Its placement estimate read a spread of 60.9 ps with
+the west stage 42 ps late. It was stopped.
+
+Trial 15 cut groups at 24 registers (343 clones). Clock-pin slew at TT on
+its global routes fell to 48.1 ps at most at a register. The leaf balance
+still took the macro clock buffers for units and padded them, and a gate of
+the sample loader, 52 um from its tree buffer, drove its port registers up
+to 35 ps after the mean: 2,793 + 127 hold buffers, 629 of them in
+``u_frontend/u_load`` and 408 in front of the fakerams. Global route read
+mean 399.5 ps and spread 60.1 ps.
+
+Trial 16 is this checkout's flow:
+
+- groups of at most 24 registers, and groups under 16 cut when they span
+  more than 48 um;
+- the stage choice ranks nets within 120 um by the predicted offset, a late
+  one at twice its lateness, plus 0.5 ps a micron, times the best eight in
+  place, and pads an early stage with up to three buffers;
+- the leaf balance (FLW-0954 and FLW-0953) leaves out the macro pins and the
+  pass-through stages, hangs each unit more than 8 ps after the late
+  reference on a nearer tree net (the sample loader's gate went from +16 to
+  -32 ps of it), and pads every unit more than 36 ps before the reference
+  (4 BUFx2 pads, 28.1 ps each).
+
+It printed::
+
+    [INFO FLW-0944] cts: 23 clock gates cloned into 343 more, groups of at most 24 registers
+    [INFO FLW-0934] cts: u_wdb_pipe/u_west_gate/u_icg on clknet_1_0_0_clk, registers from the mean: slow -14 ps, fast -9 ps against -20 ps; ...
+    [INFO FLW-0954] cts: 1 late leaf units hung nearer: u_frontend/u_load/slot_regs\[8\].u_gate/u_icg +16 to -32 ps
+    [INFO FLW-0953] cts: leaf units balanced within 36 ps of the late reference at the slow corner by 4 BUFx2_ASAP7_75t_R pads; ...
+    [INFO RSZ-0032] Inserted 1795 hold buffers.
+
+Global routing added 74 hold buffers (1,869 in all), and ``make
+clock-leaves`` on its routes read the ``clk`` registers at SS at mean 393.4
+ps, 359.7 to 419.2 (spread 59.5), the earliest the west stage at -33.7 ps
+and the latest a detector gate at +25.9 ps. Of the hold buffers after the
+tree, 1,423 stand at the top level (port paths), 155 in
+``u_detector/u_gamma_buf``, 74 in ``u_prior_buf`` and 61 in
+``u_frontend/u_load``.

@@ -409,8 +409,10 @@ estimate_parasitics -placement
 # times as large. The west stage is the earliest group of registers, so its offset
 # is bounded by the 60 ps that the tree may spread at the slow corner: at -28 ps
 # after the tree it read -38 ps on global-route wires against +28 ps for the latest
-# gates (trial 10 of 2026-12-25-tree). A stage that comes out early is padded with
-# one buffer. Setup to and from the ports keeps more than half a period either way.
+# gates (trial 10 of 2026-12-25-tree). Candidate nets within reach are ranked by the
+# predicted offset and their distance, and the best eight are timed in place. A stage
+# that comes out early is padded with up to three buffers. Setup to and from the
+# ports keeps more than half a period either way.
 
 proc stage_offsets {pattern} {
   lassign [::clock_arrival::measure clk] clock pins means
@@ -431,13 +433,16 @@ proc stage_offsets {pattern} {
   return [dict map {corner sum} $sums { expr {$sum / $count - [dict get $means $corner]} }]
 }
 
-# a late stage costs more than an early one, which the pad can still move
+# A late stage costs twice as much as an early one, which the pad can still move.
+# With every stage more than 5 ps late ranked behind every early one, the west stage
+# went onto the clock port's own net and its registers came 120 ps ahead of the mean
+# at the slow corner (trial 11 of 2026-12-25-tree).
 proc stage_cost {offsets target} {
   set offset [dict get $offsets slow]
-  return [expr {$offset > $target + 5e-12 ? 1e-9 + $offset - $target : $target - $offset}]
+  return [expr {$offset > $target ? 2.0 * ($offset - $target) : $target - $offset}]
 }
 
-set stage_reach 80.0
+set stage_reach 120.0
 foreach {gate_name register_pattern target_ps} {
   u_wdb_pipe/u_west_gate/u_icg u_wdb_pipe/west_* -20
   u_wdb_pipe/u_east_gate/u_icg u_wdb_pipe/east_* 15
@@ -461,10 +466,11 @@ foreach {gate_name register_pattern target_ps} {
   set ranked {}
   foreach net [tree_nets [$block findNet clk]] {
     set driver [driver_iterm $net]
-    if {$driver eq "" || $net eq $best || [string match clkbuf_macro_* [[$driver getInst] getName]]} {
+    if {$driver eq "" || $net eq $best || [regexp {^clkbuf_(macro|leaf_pad)_} [[$driver getInst] getName]]} {
       continue
     }
-    if {[nearest_pin_distance $net $x $y] > $stage_reach} {
+    set distance [nearest_pin_distance $net $x $y]
+    if {$distance > $stage_reach} {
       continue
     }
     set predicted {}
@@ -476,14 +482,16 @@ foreach {gate_name register_pattern target_ps} {
       dict set predicted $corner [expr {$arrival + [dict get $gate_delay $corner]}]
     }
     if {[dict size $predicted] == [dict size $gate_delay]} {
-      lappend ranked [list [stage_cost $predicted $target] $net]
+      lappend ranked [list [expr {[stage_cost $predicted $target] + $distance * 0.5e-12}] $net]
     }
   }
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 4] {
+  set tried_report [list [format "%s %+.0f" [$best getName] [expr {[dict get $offsets slow] * 1e12}]]]
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 7] {
     set net [lindex $candidate 1]
     $clock_iterm connect $net
     estimate_parasitics -placement
     set offsets [stage_offsets $register_pattern]
+    lappend tried_report [format "%s %+.0f" [$net getName] [expr {[dict get $offsets slow] * 1e12}]]
     set cost [stage_cost $offsets $target]
     if {$cost < $best_cost} {
       set best $net
@@ -494,18 +502,22 @@ foreach {gate_name register_pattern target_ps} {
   $clock_iterm connect $best
   estimate_parasitics -placement
 
-  # pad an early stage with one buffer in front of its gate
-  set pad_master ""
-  if {[dict get $best_offsets slow] < $target - 8e-12} {
-    set pad [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_R] clkbuf_stage_[string map {/ _} [file dirname [file dirname $gate_name]]]_[file tail [file dirname $gate_name]]]
+  # An early stage is padded in front of its gate, one buffer at a time and at most
+  # three, each of the size that brings it nearest the target.
+  set pad_masters {}
+  set stage_name [string map {/ _} [file dirname [file dirname $gate_name]]]_[file tail [file dirname $gate_name]]
+  for {set step 0} {$step < 3 && [dict get $best_offsets slow] < $target - 8e-12} {incr step} {
+    set feed [$clock_iterm getNet]
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_R] clkbuf_stage_${stage_name}_$step]
     set pad_net [odb::dbNet_create $block clknet_stage_[$pad getName]]
     $pad_net setSigType CLOCK
     $pad setLocation $x $y
     $pad setPlacementStatus PLACED
     $pad setSourceType TIMING
-    [$pad findITerm A] connect $best
+    [$pad findITerm A] connect $feed
     [$pad getFirstOutput] connect $pad_net
     $clock_iterm connect $pad_net
+    set pad_master ""
     foreach name {BUFx24_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
       $pad swapMaster [[ord::get_db] findMaster $name]
       estimate_parasitics -placement
@@ -516,19 +528,21 @@ foreach {gate_name register_pattern target_ps} {
       }
     }
     if {$pad_master eq ""} {
-      $clock_iterm connect $best
+      $clock_iterm connect $feed
       odb::dbInst_destroy $pad
       odb::dbNet_destroy $pad_net
-    } else {
-      $pad swapMaster [[ord::get_db] findMaster $pad_master]
+      estimate_parasitics -placement
+      break
     }
+    $pad swapMaster [[ord::get_db] findMaster $pad_master]
+    lappend pad_masters $pad_master
     estimate_parasitics -placement
   }
   set report {}
   dict for {corner offset} $best_offsets {
     lappend report [format "%s %+.0f ps" $corner [expr {$offset * 1e12}]]
   }
-  utl::info FLW 934 "cts: $gate_name on [$best getName][expr {$pad_master eq {} ? {} : " through $pad_master"}], registers from the mean: [join $report {, }] against $target_ps ps"
+  utl::info FLW 934 "cts: $gate_name on [$best getName][expr {[llength $pad_masters] ? " through [join $pad_masters { and }]" : {}}], registers from the mean: [join $report {, }] against $target_ps ps; tried [join $tried_report {, }]"
 }
 
 # port budgets now count from the built tree
@@ -654,6 +668,233 @@ foreach entry $::itd_macro_clock_pins {
   utl::info FLW 931 [format "cts: %s/%s by %s (%s) on %s, pin at %.0f ps against a target of %.0f ps" \
     $inst_name $pin_name [$buffer getName] [[$buffer getMaster] getName] [$best getName] [expr {$best_time * 1e12}] [expr {$target * 1e12}]]
 }
+estimate_parasitics -placement
+
+# leaf balance
+# With the delay buffers gone the H-tree leaves its leaves as its wires left them,
+# and the macro clock buffers hang on branch nets up to 80 um away: on one placement
+# the gate inputs arrived 40 ps apart at the same depth, and the small gates of the
+# front-end pipeline drove their registers about 60 ps before the detector's full
+# groups (trial 11 of 2026-12-25-tree). Each leaf driver (a clock gate, or a buffer of
+# the ungated tree) that drives only register clock pins is a unit. The pass-through
+# stages and the macro clock pins keep the offsets that were set for them above. A unit whose registers come more than
+# ITD_LEAF_BAND_PS before the late reference at the slow corner, the time that all
+# but ITD_LEAF_LATE_PERCENT percent of the registers reach, gets an
+# ITD_LEAF_PAD_BUFFER in front of its clock input in the first round, which measures
+# a pad's delay, and in up to three more rounds as many as bring it nearest the band's
+# middle.
+proc leaf_units {} {
+  sta::worst_slack_cmd max
+  set units {}
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]] \
+          || [string match u_wdb_pipe/* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [sta::find_pin [$iterm getName]]
+      if {![sta::is_clock $pin]} {
+        continue
+      }
+      set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $arrival clk slow]} {
+        continue
+      }
+      set driver [driver_iterm [$iterm getNet]]
+      if {$driver ne ""} {
+        dict lappend units [$driver getInst] [dict get $arrival clk slow]
+      }
+    }
+  }
+  return $units
+}
+
+proc unit_input {inst} {
+  set input [$inst findITerm CLK]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm A]
+  }
+  return $input
+}
+
+# a unit's net reaches register clock pins alone
+proc unit_paddable {inst} {
+  if {[unit_input $inst] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] || [string match ICG* [$master getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# the mean slow arrival of the registers that a unit drives
+proc unit_mean {inst} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set vertex [lindex [[sta::find_pin [$iterm getName]] vertices] 0]
+      set arrival [::clock_arrival::at_vertex $vertex rise 1]
+      if {[dict exists $arrival clk slow]} {
+        set sum [expr {$sum + [dict get $arrival clk slow]}]
+        incr count
+      }
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+proc leaf_reference {units} {
+  set ranked {}
+  set total 0
+  dict for {inst times} $units {
+    lappend ranked [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times] $inst]
+    incr total [llength $times]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  set late_count [expr {$total * $::env(ITD_LEAF_LATE_PERCENT) / 100.0}]
+  set seen 0
+  for {set i [expr {[llength $ranked] - 1}]} {$i >= 0} {incr i -1} {
+    incr seen [lindex $ranked $i 1]
+    if {$seen > $late_count} {
+      return [list [lindex $ranked $i 0] $ranked]
+    }
+  }
+  return [list [lindex $ranked end 0] $ranked]
+}
+
+set band [expr {$::env(ITD_LEAF_BAND_PS) * 1e-12}]
+set pad_master [[ord::get_db] findMaster $::env(ITD_LEAF_PAD_BUFFER)]
+
+# Late units first: a unit more than ITD_LEAF_LATE_PS after the reference is hung on
+# the nearer tree net, of up to three within ITD_LEAF_REACH_UM timed in place, that
+# brings it nearest the band's middle without passing below the band. A gate of the
+# sample loader stood 52 um from its tree buffer and drove its port registers 35 ps
+# after the mean, and input hold repair put 629 buffers in front of them (trial 15 of
+# 2026-12-25-tree).
+set clk_tree [tree_nets [$block findNet clk]]
+lassign [leaf_reference [leaf_units]] reference ranked
+set middle [expr {$reference - $band / 2}]
+set rehung {}
+foreach entry [lreverse $ranked] {
+  lassign $entry mean count inst
+  if {$mean <= $reference + $::env(ITD_LEAF_LATE_PS) * 1e-12} {
+    break
+  }
+  set input [unit_input $inst]
+  if {$input eq "NULL"} {
+    continue
+  }
+  set own [$input getNet]
+  lassign [$inst getLocation] x y
+  set candidates {}
+  foreach net $clk_tree {
+    set driver [driver_iterm $net]
+    if {$driver eq "" || $net eq $own || [regexp {^clkbuf_(macro|leaf_pad|stage)_} [[$driver getInst] getName]]} {
+      continue
+    }
+    set distance [nearest_pin_distance $net $x $y]
+    if {$distance <= $::env(ITD_LEAF_REACH_UM)} {
+      lappend candidates [list $distance $net]
+    }
+  }
+  set best $own
+  set best_mean $mean
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 2] {
+    $input connect [lindex $candidate 1]
+    estimate_parasitics -placement
+    set trial [unit_mean $inst]
+    if {$trial ne "" && $trial >= $reference - $band && abs($trial - $middle) < abs($best_mean - $middle)} {
+      set best [lindex $candidate 1]
+      set best_mean $trial
+    }
+  }
+  $input connect $best
+  estimate_parasitics -placement
+  if {$best ne $own} {
+    lappend rehung [format "%s %+.0f to %+.0f ps" [$inst getName] [expr {($mean - $reference) * 1e12}] [expr {($best_mean - $reference) * 1e12}]]
+  }
+}
+utl::info FLW 954 "cts: [llength $rehung] late leaf units hung nearer[expr {[llength $rehung] ? ": [join $rehung {, }]" : ""}]"
+
+set leaf_pads 0
+set leaf_report {}
+set pad_delay 0.0
+set not_paddable {}
+for {set round 0} {$round < 4} {incr round} {
+  lassign [leaf_reference [leaf_units]] reference ranked
+  set early {}
+  set unpaddable 0
+  foreach entry $ranked {
+    lassign $entry mean count inst
+    if {$mean >= $reference - $band || ($round > 0 && $reference - $band / 2 - $mean <= $pad_delay / 2)} {
+      continue
+    }
+    if {[unit_paddable $inst]} {
+      lappend early [list $inst $mean]
+    } else {
+      incr unpaddable
+      dict set not_paddable [$inst getName] 1
+    }
+  }
+  lappend leaf_report [format "round %d: reference %.0f ps, earliest unit %.0f ps before it, %d units padded, %d early units not paddable%s" \
+    $round [expr {$reference * 1e12}] [expr {($reference - [lindex $ranked 0 0]) * 1e12}] [llength $early] $unpaddable \
+    [expr {$round == 1 ? [format ", %.1f ps a pad" [expr {$pad_delay * 1e12}]] : ""}]]
+  if {![llength $early]} {
+    break
+  }
+  foreach entry $early {
+    lassign $entry inst mean
+    set input [unit_input $inst]
+    # one pad in the first round, which measures a pad's delay, and after it as many
+    # as bring the unit nearest the band's middle
+    set count 1
+    if {$round > 0} {
+      set count [expr {max(1, int(($reference - $band / 2 - $mean) / $pad_delay + 0.5))}]
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      set pad [odb::dbInst_create $block $pad_master clkbuf_leaf_pad_$leaf_pads]
+      set pad_net [odb::dbNet_create $block clknet_leaf_pad_$leaf_pads]
+      $pad_net setSigType CLOCK
+      $pad setLocation {*}[$inst getLocation]
+      $pad setPlacementStatus PLACED
+      $pad setSourceType TIMING
+      [$pad findITerm A] connect [$input getNet]
+      [$pad getFirstOutput] connect $pad_net
+      $input connect $pad_net
+      incr leaf_pads
+    }
+  }
+  estimate_parasitics -placement
+  # the delay that one pad added, the median over the units padded in the first round
+  if {$round == 0} {
+    set after [leaf_units]
+    set added {}
+    foreach entry $early {
+      lassign $entry inst mean
+      set times [dict get $after $inst]
+      lappend added [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+    }
+    set added [lsort -real $added]
+    set pad_delay [expr {max(5e-12, [lindex $added [expr {[llength $added] / 2}]])}]
+  }
+}
+utl::info FLW 953 "cts: leaf units balanced within $::env(ITD_LEAF_BAND_PS) ps of the late reference at the slow corner by $leaf_pads $::env(ITD_LEAF_PAD_BUFFER) pads; [join $leaf_report {; }][expr {[dict size $not_paddable] ? "; not paddable: [join [dict keys $not_paddable] {, }]" : ""}]"
+
+# port budgets count from the balanced tree
+source $::env(ITD_SDC)
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] scan_restitch.tcl]

@@ -25,11 +25,13 @@ utl::info FLW 930 "cts: [llength $::itd_macro_clock_pins] macro clock pins held 
 # clone for each compact group of its registers, so that the top tree reaches every
 # group at the same depth. Groups are cut across the longer side into parts of
 # about equal size until each holds at most ITD_GATE_GROUP_SINKS registers within
-# ITD_GATE_GROUP_SPAN_UM of half-perimeter, and no group under
-# ITD_GATE_GROUP_MIN_SINKS is cut for its span. Cut by count alone, a group of the
-# front-end pipeline spread over 40 um and its gate took 113 ps at the slow corner
-# on global-route wires, against about 50 ps for a compact one (trial 6 of
-# 2026-12-25-tree). The gates of the pass-through stages stay whole, because
+# ITD_GATE_GROUP_SPAN_UM of half-perimeter. A group under twice
+# ITD_GATE_GROUP_MIN_SINKS may span twice as far before it is cut. Cut by count
+# alone, a group of the front-end pipeline spread over 40 um and its gate took 113 ps
+# at the slow corner on global-route wires, against about 50 ps for a compact one
+# (trial 6 of 2026-12-25-tree). Small groups left whole at any span put 8 to 12
+# registers over 50 to 101 um on one gate, and their clock pins read up to 64.4 ps of
+# slew at TT against the limit of 60 (run U of 2026-12-25-tree). The gates of the pass-through stages stay whole, because
 # cts_post.tcl hangs them by name.
 proc gate_groups {sinks max_sinks max_span min_sinks} {
   set xs {}
@@ -42,7 +44,7 @@ proc gate_groups {sinks max_sinks max_span min_sinks} {
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set count [llength $sinks]
   set parts [expr {($count + $max_sinks - 1) / $max_sinks}]
-  if {$parts < 2 && ($width + $height <= $max_span || $count < 2 * $min_sinks)} {
+  if {$parts < 2 && ($width + $height <= $max_span || ($count < 2 * $min_sinks && $width + $height <= 2 * $max_span))} {
     return [list $sinks]
   }
   set parts [expr {max(2, $parts)}]
