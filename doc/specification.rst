@@ -526,28 +526,44 @@ Clock tree
 
 ``clk`` enters at mid-height on the west edge, where a BUFx24 takes the
 wire from the port to the root at the centre of the core. Every clock gate
-of more than 36 registers is cloned in the flow, one clone for each compact
-group of its registers (at most 36 registers within 24 um of
-half-perimeter), and every gate of that size drives its registers directly
-as an ICGx5, so each gate is a leaf of the tree. The clones share the
+of more than 24 registers is cloned in the flow, one clone for each compact
+group of its registers (at most 24 registers within 24 um of
+half-perimeter; a group of fewer than 16 may span up to 48 um), and every
+gate of that size drives its registers directly as an ICGx5, so each gate is
+a leaf of the tree. The group size is set by the clock-pin slew: with groups
+of 36 a gate driving 36 registers over 23 um read 78.0 ps at TT on global
+routes against the limit of 60, and with groups of 24 no register pin read
+more than 48.1 ps (trials 11 and 15 of 2026-12-25-tree). The clones share the
 original gate's enable and test enable, and the sign-off's equivalence check
-passed with them in run T of 2026-12-25-tree. The tree builder then builds two H-trees
-of BUFx12 to BUFx24 under the root: one to the gates, clustered by four within
-40 um, and one to the 488 registers that are behind no gate. Its delay
-buffers are removed, because they padded every branch to the slowest one. A
-gate that the tree builder hangs one level short gets a buffer in front of
-it, and the ungated registers' tree gets the buffers that line its mean up
-with the gated registers, which arrive one gate delay later than the gate
-inputs.
+passed with cloned gates in run T of 2026-12-25-tree. The tree builder then
+builds two H-trees of BUFx12 to BUFx24 under the root: one to the gates,
+clustered by four within 40 um, and one to the 488 registers that are behind
+no gate. Its delay buffers are removed, because they padded every branch to
+the slowest one. A gate that the tree builder hangs one level short gets a
+buffer in front of it, and the ungated registers' tree gets the buffers that
+line its mean up with the gated registers, which arrive one gate delay later
+than the gate inputs.
 
 The gates of the two pass-through stages are not cloned. Each keeps a tree of
-its own and is hung on the tree net, padded with one buffer where the net is
-early, that puts its registers nearest a set offset from the mean at the slow
-corner: 20 ps early for the west stage, for the input hold of
-``wdb_in_data``, and 15 ps late for the east stage, for the output hold of
-``wdb_out_data``. A late net costs more than an early one in that choice,
-because only an early one can be padded. The offsets are bounded by the 60
-ps that the ``clk`` registers may spread at the slow corner.
+its own and is hung on the tree net within 120 um, padded with up to three
+buffers where the net is early, that puts its registers nearest a set offset
+from the mean at the slow corner: 20 ps early for the west stage, for the
+input hold of ``wdb_in_data``, and 15 ps late for the east stage, for the
+output hold of ``wdb_out_data``. A late net costs twice its lateness in that
+choice, because only an early one can be padded. The offsets are bounded by
+the 60 ps that the ``clk`` registers may spread at the slow corner.
+
+Last, after the SRAM clock pins are hung (below), the leaves are balanced.
+Without the delay buffers the gate inputs arrive as the H-tree's wires leave
+them, over 40 ps apart at the same depth on one placement. Each leaf driver
+that drives only register clock pins, a gate or a buffer of the ungated
+tree, is a unit; the pass-through stages and the SRAM pins keep their own
+offsets. The late reference is the time at the slow corner that all but 3%
+of the registers reach. A unit more than 8 ps after it is hung on the
+nearest of three tree nets within 40 um that brings it nearer the middle of
+the band, and a unit more than 36 ps before it gets BUFx2 pads in front of
+its clock input. The ``clk`` registers then spread 59.5 ps on global routes
+(trial 16 of 2026-12-25-tree).
 
 Every tree pin is held to the 60 ps clock-pin limit at the slow corner by
 sizing drivers and splitting nets, and a net that reaches register,

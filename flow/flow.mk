@@ -67,8 +67,11 @@ layout-image:
 # flow's database is kept as 6_final_routed.odb and the GDS is streamed again. The
 # setup target keeps the 22.3 ps of slack at SS that release 1.0 signed off with:
 # after the leaf-gated tree the routed block read 19.6 ps, and two swaps of one
-# register of the timing loop gave 23.1 ps (2026-12-25-tree).
-ITD_ECO_SETUP_PS ?= 23
+# register of the timing loop gave 23.1 ps (2026-12-25-tree). The ECO times the
+# flow's SPEF with both corners loaded, and in trial 16 of 2026-12-25-tree it read
+# 22.3 ps on the west stage's gate enable from wdb_in_valid where the sign-off read
+# 15.7 ps, so the target carries 8 ps more than the 22.3 ps it keeps.
+ITD_ECO_SETUP_PS ?= 31
 ITD_ECO_HOLD_PS ?= 3
 
 .PHONY: eco

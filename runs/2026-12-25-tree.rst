@@ -334,3 +334,32 @@ and the latest a detector gate at +25.9 ps. Of the hold buffers after the
 tree, 1,423 stand at the top level (port paths), 155 in
 ``u_detector/u_gamma_buf``, 74 in ``u_prior_buf`` and 61 in
 ``u_frontend/u_load``.
+
+Trial 17 re-hung every unit after the late reference (``ITD_LEAF_LATE_PS`` 0
+instead of 8), at four threads. It moved 12 units and padded 10, and took
+1,765 + 66 hold buffers, but the latest registers stayed where they were
+(419.2 ps) and the spread on global routes grew to 62.5 ps (356.7 to 419.2).
+It was not taken.
+
+Run W: trial 16 routed
+----------------------
+
+Run W continued trial 16 at eight threads: ``do-5_2_route`` to
+``do-finish`` (detailed routing ended with 0 violations), ``make eco``,
+``make views`` and ``signoff run --record``. With the ECO's target at 23 ps
+the ECO read +23.3 ps after 8 swaps, but the sign-off read +15.7 ps at SS
+in ``func``, on the clock-gating check of the west stage's gate from
+``wdb_in_valid``, where the ECO had read +22.3 ps: the ECO times the flow's
+SPEF with both corners in one session, the sign-off its own extraction one
+corner at a time. Every other check passed, and ``clocks`` failed only
+because the pending slew row no longer covered any failure. The ECO's
+target was raised to 31 ps, and the ECO ran again from the routed database
+(``6_final_routed.odb``): 13 swaps, +31.7 ps by its own timing. The views
+check passed, and the sign-off, with both pending rows removed, printed
+``SIGNOFF PASS itd: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, record``, setup +30.2 ps at SS in ``func`` and hold +9.5 ps at FF.
+``runs/signoff.csv`` holds its figures. ``make clock-insertion`` on its
+database read the ``clk`` registers at SS at 353.3 ps (327.5 to 377.8,
+spread 50.3) and at FF at 212.4 ps (194.4 to 228.1), and ``u_sm_mem`` 54.1
+and 53.7 ps ahead of the mean at SS; ``make hold-buffers`` counted 1,795 +
+74 = 1,869 hold buffers.
