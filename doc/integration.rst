@@ -9,9 +9,10 @@ the write formatter. Its ports and registers are given in the interface
 description (Chegutu-ITD interface), and its floorplan and budgets are
 derived in the specification (Chegutu-ITD specification).
 
-This is release 1.0. Every measured figure below comes from the release
-run of 2026-12-25-release, ``make signoff`` of commit 1c19483 on a clean
-clone, which gave SIGNOFF PASS. ``make integration-figures`` printed the
+This is release 1.1. Every measured figure below comes from the release
+run of 2026-12-25-release-1.1, ``make signoff`` of commit 89845e7 on a clean
+clone, which gave SIGNOFF PASS. Release 1.0 (commit 1c19483) has the same
+RTL, outline, pins and grid, and a deeper clock tree. ``make integration-figures`` printed the
 pin, track, supply-pin, grid and scan-chain figures from the run's
 ``6_final.odb`` and ``scan_chains.tsv``, and the power, IR drop, clock,
 slack, wire, DRC and LVS figures from the run's sign-off report
@@ -139,12 +140,12 @@ bus, which crosses inside the block.
 Layer   Use inside the block                            Signal wire (um)
 ======  ==============================================  ======================
 M1      cell pins, supply rails on the row edges        0
-M2      signals, supply rails on the row edges          71,571
-M3      signals, grid vias                              109,397
-M4      signals, SRAM pins                              50,313
-M5      signals, straps 0.12 um at 5.4 um pitch         23,512
-M6      signals, straps 0.288 um at 5.4 um pitch        67,203
-M7      signals, straps 0.544 um at 10.8 um pitch       1,496
+M2      signals, supply rails on the row edges          71,523
+M3      signals, grid vias                              115,893
+M4      signals, SRAM pins                              51,653
+M5      signals, straps 0.12 um at 5.4 um pitch         20,787
+M6      signals, straps 0.288 um at 5.4 um pitch        67,414
+M7      signals, straps 0.544 um at 10.8 um pitch       1,845
 M8      grid, 6 stripes a net, 1.6 um at 21.6 um pitch  0
 M9      grid and supply pins, 11 stripes a net          0
 ======  ==============================================  ======================
@@ -177,20 +178,20 @@ grid must connect to every stripe of both nets, because the block's IR drop
 was taken with each stripe held at the supply over its whole length.
 
 The power below is the sign-off's estimate at SS (0.63 V) on the bench's
-workload run in functional mode (35.48 us of simulated time, 1,631 nJ).
+workload run in functional mode (35.48 us of simulated time, 1,592 nJ).
 
 ===============================  ================
 Power at the workload, SS        Release run (mW)
 ===============================  ================
-clock network                    4.62
-sequential cells                 6.66
-combinational cells              8.30
+clock network                    3.64
+sequential cells                 6.67
+combinational cells              8.16
 SRAM macros                      26.39
-total                            45.97
-of which leakage                 1.48
+total                            44.86
+of which leakage                 1.47
 ===============================  ================
 
-At 0.63 V the total draws about 73 mA through each rail.
+At 0.63 V the total draws about 71 mA through each rail.
 
 IR drop
 ~~~~~~~
@@ -203,14 +204,14 @@ within the remainder.
 ======  ==============================  ==============  ==================================
 Rail    Block from its M9 pins          Limit           Left for the SoC grid to the pins
 ======  ==============================  ==============  ==================================
-VDD     1.17% (7.36 mV)                 2% (12.6 mV)    0.83% (5.24 mV)
-VSS     1.31% (8.28 mV)                 2% (12.6 mV)    0.69% (4.32 mV)
+VDD     1.20% (7.54 mV)                 2% (12.6 mV)    0.80% (5.06 mV)
+VSS     1.20% (7.56 mV)                 2% (12.6 mV)    0.80% (5.04 mV)
 ======  ==============================  ==============  ==================================
 
-The worst VDD point lies at the register file ``u_detector/u_sm_mem``
-(x 199.26 um, y 101.33 um), and the worst VSS point at the clock buffer
-``clkbuf_macro_1`` beside it (x 189.05 um, y 116.10 um), near the north edge
-of the detector. The SoC's share holds at SS with the block drawing its
+The worst VDD point lies at the clock buffer ``clkbuf_split_11`` (x 198.40
+um, y 82.35 um), and the worst VSS point at the register file
+``u_detector/u_sm_mem`` (x 199.26 um, y 100.94 um), in the detector's
+north-east. The SoC's share holds at SS with the block drawing its
 workload current.
 
 Clocks
@@ -229,8 +230,8 @@ SoC's tree, and the SoC's leaf driver must be at least as strong. Each clock
 has its own tree inside the block. Each SRAM clock pin hangs on a buffer of
 its own, set ahead of the register mean so that the SRAM inputs need fewer
 hold buffers (specification, Clock tree). The register file's two clock pins
-are only 13 ps ahead at SS in the release run, against the 60 ps that the
-specification plans.
+are 54.1 and 53.7 ps ahead at SS in the release run, within the 45 to 75 ps
+that the specification plans.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -244,26 +245,26 @@ estimates.
 =========  ======  ==========  ===================================  ===================================
 Clock      Corner  Registers   At registers: mean, min, max (ps)    At macro clock pins: mean, min, max (ps)
 =========  ======  ==========  ===================================  ===================================
-``clk``    SS      8,804       450.5, 394.7, 494.4                  411.4, 390.4, 437.7 (6 pins)
-``clk``    FF      8,804       263.7, 235.5, 294.6                  243.1, 229.7, 260.0 (6 pins)
-``pclk``   SS      214         236.0, 230.3, 242.0                  no macro on ``pclk``
-``pclk``   FF      214         126.6, 123.3, 130.2                  no macro on ``pclk``
+``clk``    SS      8,804       353.3, 327.5, 377.8                  275.8, 259.6, 299.6 (6 pins)
+``clk``    FF      8,804       212.4, 194.4, 228.1                  164.6, 153.8, 179.1 (6 pins)
+``pclk``   SS      214         163.3, 133.7, 181.7                  no macro on ``pclk``
+``pclk``   FF      214         89.2, 73.1, 98.9                     no macro on ``pclk``
 =========  ======  ==========  ===================================  ===================================
 
-The ``clk`` tree has 971 buffers and 24 clock gates on the paths to these
-sinks, with 7 to 11 buffer levels from the port, and the ``pclk`` tree 79
-buffers and 20 clock gates. The macro clock pins stand ahead of the register
+The ``clk`` tree has 204 buffers and 366 clock gates on the paths to these
+sinks, with 5 to 8 buffer levels from the port, and the ``pclk`` tree 14
+buffers and 21 clock gates. The macro clock pins stand ahead of the register
 mean by these amounts:
 
 ======================================  ==========  ==========
 Macro clock pin                         SS (ps)     FF (ps)
 ======================================  ==========  ==========
-``u_frontend/u_smp_mem_a``              60.0        34.0
-``u_frontend/u_smp_mem_b``              58.2        32.0
-``u_prior_buf/u_pri_mem_0``             45.3        25.1
-``u_prior_buf/u_pri_mem_1``             44.9        24.6
-``u_detector/u_sm_mem``, ``rclk``       13.4        4.3
-``u_detector/u_sm_mem``, ``wclk``       12.8        3.7
+``u_frontend/u_smp_mem_a``              92.3        57.5
+``u_frontend/u_smp_mem_b``              93.7        58.6
+``u_prior_buf/u_pri_mem_0``             86.5        52.4
+``u_prior_buf/u_pri_mem_1``             84.6        51.6
+``u_detector/u_sm_mem``, ``rclk``       54.1        33.5
+``u_detector/u_sm_mem``, ``wclk``       53.7        33.3
 ======================================  ==========  ==========
 
 The Liberty models also carry ``min_clock_tree_path`` and
@@ -280,8 +281,8 @@ the largest offset from the mean in the release run.
 =========  ===============  ========  ========  ========  ========
 Clock      Port registers   SS (ps)   TT (ps)   FF (ps)   Limit
 =========  ===============  ========  ========  ========  ========
-``clk``    689              44.0      35.7      31.0      58.8 ps
-``pclk``   174              6.1       4.6       3.6       500 ps
+``clk``    689              21.6      19.2      18.0      58.8 ps
+``pclk``   173              29.7      21.0      16.2      500 ps
 =========  ===============  ========  ========  ========  ========
 
 Port budgets
@@ -293,8 +294,8 @@ register whose arrival lies nearest that mean at every corner
 (``at_mean_arrival``, which sets ``-reference_pin`` on each input and output
 delay), and the hand-off SDC of each corner carries that register's early
 and late arrival as numbers. In the release run the sign-off measured the
-mean arrival of ``clk`` at 450.5 ps at SS, 333.1 ps at TT and 263.7 ps at
-FF, and that of ``pclk`` at 236.0, 166.5 and 126.6 ps,
+mean arrival of ``clk`` at 353.3 ps at SS, 264.5 ps at TT and 212.4 ps at
+FF, and that of ``pclk`` at 163.3, 116.0 and 89.2 ps,
 from the clock edge at the port.
 
 ======================  ===========================  ===============================
@@ -325,7 +326,7 @@ them comes out of the SoC's side. A neighbour clocked later than the mean
 loses the difference from its 530, 470 or 640 ps on an input, and one clocked
 earlier loses it from its share on an output. On the opposite paths the
 difference adds to the hold time that the SoC's own wiring must cover. The block's mean arrival
-falls from SS to FF by about 40% (450.5 to 263.7 ps in the release run), so a SoC tree
+falls from SS to FF by about 40% (353.3 to 212.4 ps in the release run), so a SoC tree
 that matches it at one corner only leaves the difference at the other. The
 same holds for ``pclk`` and the APB, where the 5,000 ps budgets leave ample
 room.
@@ -371,14 +372,15 @@ in reset. A beat in flight when ``rst_n`` or ``presetn`` is asserted leaves
 the east stage on schedule, two cycles after it entered, and the last beat
 stays on the outputs, so a reset cannot cut a sector on this bus.
 
-Both stages are on scan chains 3 to 5, so the bus carries scan data while
-the chains shift.
+Both stages are on scan chains 3 to 6 (504 of their 514 flops on chains 4
+and 5), so the bus carries scan data while the chains shift.
 
 In the release run the worst input setup path of the bus at SS is
-``wdb_in_valid`` into the clock gate of the west stage, with 57.4 ps of
-slack, so the SoC must keep that input within its 640 ps. The worst output
-setup slack at SS, 192.6 ps, is on ``wdb_out_valid``. The block's worst
-setup path at SS, 22.3 ps, lies inside the timing loop.
+``wdb_in_valid`` into the clock gate of the west stage, with 30.2 ps of
+slack, which is also the block's worst setup path at SS, so the SoC must keep
+that input within its 640 ps. The worst output setup slack of the bus at SS,
+277.9 ps, is on ``wdb_out_valid``. The worst setup path between registers at
+SS, 31.8 ps, lies inside the timing loop.
 
 Scan
 ----
@@ -403,8 +405,8 @@ Sign-off times these two modes only. Capture, with ``test_mode`` high and
 ``scan_en`` low, has no constraint mode of its own. In shift the tester's
 inputs settle within 2,000 ps after the shift edge and its outputs are
 strobed 2,000 ps before the next one, both counted from the mean register
-arrival. In the release run the shift mode had 940.4 ps of setup slack at
-SS and the same hold slack as the functional mode (7.2 ps at FF). In functional mode
+arrival. In the release run the shift mode had 934.9 ps of setup slack at
+SS and the same hold slack as the functional mode (9.5 ps at FF). In functional mode
 the scan outputs follow the last flop of each chain, and the scan ports keep
 half a period of external delay (588 ps on ``clk``, 5,000 ps on ``pclk``).
 
@@ -412,13 +414,13 @@ half a period of external delay (588 ps on ``clk``, 5,000 ps on ``pclk``).
 Chain     Clock    Flops  ``scan_out``      Last flop (release run)
 ========  =======  =====  ================  ===============================
 0         pclk     214    true              ``u_apb_regs``
-1         clk      1,257  inverted          ``u_frontend/u_interp_a``
+1         clk      1,257  inverted          ``u_ctrl``
 2         clk      1,258  true              ``u_frontend/u_fetch``
-3         clk      1,258  true              ``u_frontend/u_fetch``
-4         clk      1,257  inverted          ``u_wdb_pipe``
-5         clk      1,258  true              ``u_frontend/u_load``
+3         clk      1,258  true              ``u_prior_buf``
+4         clk      1,257  inverted          ``u_prior_buf``
+5         clk      1,258  true              ``u_prior_buf``
 6         clk      1,258  true              ``u_frontend/u_load``
-7         clk      1,258  true              ``u_detector/u_gamma_buf``
+7         clk      1,258  true              ``u_frontend/u_load``
 ========  =======  =====  ================  ===============================
 
 The eight chains hold 9,018 flops. A load of the longest chain takes 1,258
@@ -428,8 +430,12 @@ flops, 11622 bits checked``).
 
 The flow stitches the chains by location after global placement, chain 0
 through the ``pclk`` flops and chains 1 to 7 through seven bands of ``clk``
-flops from south to north, and no chain ends on the first stage of a
-synchronizer. It writes the order to ``scan_chains.tsv`` beside the final
+flops from south to north, and stitches them again after the clock tree,
+before hold repair: in the order of the leaf clock nets and by location
+within each leaf, with the same eight chains, ports and lengths. Each chain
+starts after the ``scan_in`` pin's input buffer, ends on the ``scan_out``
+pin's output buffer, and ends on a flop behind no clock gate that is no
+synchronizer's first stage (specification, Scan). It writes the order to ``scan_chains.tsv`` beside the final
 database, one row a flop with the columns ``chain``, ``position``,
 ``instance``, ``clock`` and ``inverted``. Position 0 is driven from
 ``scan_in``, and each later flop takes the inverted output of the one before
@@ -498,22 +504,18 @@ Estimates and open items
   analysis, without the workload's activity, gave 2.41% on VDD in run K of
   2026-12-24-first-pass.
 * DRC ran the kit's deck on 58 of the die's 288 windows that the sign-off
-  samples, with the 19 rules that stock blocks also break left out (33,976
-  markers in the release run), and found no violation. 24 more draws on
-  the release database (``--seed`` 11 to 38, four seeds left out) found none
-  either. Together the draws covered about 210 of the 288 windows. Of the 78
-  never drawn, 60 lie mostly over the SRAMs and 18 at the die's corners and
-  east edge, and none of them has been checked.
+  samples, with the 19 rules that stock blocks also break left out (33,463
+  markers in the release run), and found no violation. Release 1.0's
+  database was drawn 24 more times, about 210 windows in all, with none
+  found; release 1.1's database was drawn only by the sign-off. The windows
+  never drawn lie mostly over the SRAMs, and none of them has been checked.
 * The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'
-  pins without extracting devices (0 shorts, 0 of 54,909 nets open in the
+  pins without extracting devices (0 shorts, 0 of 52,464 nets open in the
   release run), and the SRAMs in DRC and LVS are black boxes taken as their
   LEF pins.
-* The hold margin at FF is thin, 7.2 ps in the release run, and the worst
-  setup slack at SS is 22.3 ps. Hold inside a block can read a few ps worse
+* The hold margin at FF is thin, 9.5 ps in the release run, and the worst
+  setup slack at SS is 30.2 ps. Hold inside a block can read a few ps worse
   in the SoC's flat timing than alone.
-* The register file's clock pins stand only 13 ps ahead of the register mean
-  at SS, against the 60 ps that the specification plans, so its inputs carry
-  more hold buffers than planned.
 
 Hand-off views
 --------------
@@ -545,7 +547,7 @@ The GDS holds no layout for the five SRAMs. Their cells
 (``fakeram7_256x256``, ``fakeram_256x128`` and ``fakeregfile_128x64``) are
 empty, and the SoC's merge must supply them. The SPEF was extracted
 before the timing ECO, whose threshold swaps keep every cell's footprint and
-wire, and in the release run the ECO swapped no cell.
+wire, and in the release run the ECO swapped 13 cells.
 
 Each SDC file is plain SDC in ps and fF for one mode at one corner, to be
 read with ``itd.v``, ``itd.spef`` and the kit's Liberty of that corner. It

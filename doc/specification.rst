@@ -593,10 +593,9 @@ The figures below are timed on the routed block with its extracted
 parasitics and propagated clocks, in a session of its own for each corner,
 because with several corners loaded OpenSTA mixes their clock latencies.
 They come from ``make clock-insertion`` and ``make hold-buffers`` on the
-final database of run T of 2026-12-25-tree, the first routed block of this
-tree, which is not signed off (the run record lists its three faults).
-Release 1.0 had a mean of 450.5 ps (394.7 to 494.4) at SS through 7 to 11
-levels, and 4,173 hold buffers.
+final database of release 1.1 (the release run of
+2026-12-25-release-1.1). Release 1.0 had a mean of 450.5 ps (394.7 to 494.4)
+at SS through 7 to 11 levels, and 4,173 hold buffers.
 
 The insertion delay runs from the clock port to each register or SRAM clock
 pin in functional mode. Each arrival is taken midway between the early and
@@ -607,52 +606,52 @@ buffer, and the clock gates are counted apart.
 =====  ==========  ======  =====  =====  =====  =====  ========  ==========
 Clock  Pins        Corner  Count  Mean   Min    Max    Levels    Gate delay
 =====  ==========  ======  =====  =====  =====  =====  ========  ==========
-clk    registers   SS      8,804  364.1  333.2  404.8  6 to 8    52.0
-clk    registers   FF      8,804  218.9  197.2  251.3  6 to 8    25.4
-clk    SRAM        SS      6      286.4  271.0  312.3  5         none
-clk    SRAM        FF      6      174.3  164.2  186.2  5         none
-pclk   registers   SS      214    165.0  133.4  192.5  3         38.3
-pclk   registers   FF      214    90.1   73.2   105.3  3         19.4
+clk    registers   SS      8,804  353.3  327.5  377.8  5 to 8    46.9
+clk    registers   FF      8,804  212.4  194.4  228.1  5 to 8    23.3
+clk    SRAM        SS      6      275.8  259.6  299.6  4 to 6    none
+clk    SRAM        FF      6      164.6  153.8  179.1  4 to 6    none
+pclk   registers   SS      214    163.3  133.7  181.7  2 to 3    36.2
+pclk   registers   FF      214    89.2   73.1   98.9   2 to 3    18.5
 =====  ==========  ======  =====  =====  =====  =====  ========  ==========
 
 Times are in ps, and the gate delay is the mean over the gated registers.
-The ``clk`` tree has 178 buffers and 298 clock gates, and the ``pclk`` tree
-14 buffers and 20 clock gates. 8,316 of the ``clk`` registers and 166 of the
+The ``clk`` tree has 204 buffers and 366 clock gates, and the ``pclk`` tree
+14 buffers and 21 clock gates. 8,316 of the ``clk`` registers and 166 of the
 ``pclk`` registers are behind one gate, and none is behind two. The
-registers that set the spread of 71.6 ps at SS are those of the west
-pass-through stage, 30.9 ps ahead of the mean, and gated registers of the
-sample fetch at the far end of a branch of the gates' tree, 40.7 ps behind
-it. The specification's bound is 60 ps, so the spread is open.
+``clk`` registers spread 50.3 ps at SS, within the 60 ps bound, and the
+earliest of them are those of the west pass-through stage.
 
-The register file's pins arrive 52.1 and 51.8 ps ahead of the register mean
-at SS and 32.9 and 32.7 ps at FF, and the four fakeram pins 88.5 to 93.1 ps
-at SS and 46.8 to 54.7 ps at FF. These figures rest on the typical-only SRAM
+The register file's pins arrive 54.1 and 53.7 ps ahead of the register mean
+at SS and 33.5 and 33.3 ps at FF, and the four fakeram pins 84.6 to 93.7 ps
+at SS and 51.6 to 58.6 ps at FF. These figures rest on the typical-only SRAM
 models and are estimates.
 
-Hold repair inserted 1,445 buffers after the tree and 95 after global
-routing, every one a BUFx2_ASAP7_75t_R, 112.3 um2 in all. Repair names each
-of them ``hold<N>``, and the stage is that of the first database that holds
-it. Each buffer is classed by the endpoint of the worst hold path through it
-at FF, timed as the flow repaired it, with ``scan_en`` and ``test_mode``
-free.
+Hold repair inserted 1,795 buffers after the tree and 74 after global
+routing, every one a BUFx2, 1,867 of them in RVT and two that the timing ECO
+moved to LVT and SLVT, 136.3 um2 in all. Repair names each of them ``hold<N>``, and the stage
+is that of the first database that holds it. Each buffer is classed by the
+endpoint of the worst hold path through it at FF, timed as the flow repaired
+it, with ``scan_en`` and ``test_mode`` free.
 
 ============  =====  =====  ===========  =====  =====
 Stage         SI     D      SRAM input   Other  Total
 ============  =====  =====  ===========  =====  =====
-after tree    175    1,264  6            0      1,445
-global route  14     81     0            0      95
+after tree    195    1,595  5            0      1,795
+global route  26     47     1            0      74
 ============  =====  =====  ===========  =====  =====
 
-1,102 of the buffers sit on paths from input ports, whose minimum input
-delay is zero against the mean register arrival: 760 on ``wdb_in_data``,
-192 on ``smp_data``, 81 on ``pri_data``, 36 on ``apb_pwdata``, 25 on
-``scan_in`` and 8 on single-bit inputs. Such a path needs the hold time, the
-8 ps of uncertainty and the flow's 15 ps of margin, less what its capturing
-register gains by arriving before the mean, so each input bit takes about
-one buffer. 432 sit between registers whose clocks pass through different
-gates, where the derates act on the parts of the two clock paths that are
-not shared, and 6 between registers behind the same gate. The skew as the
-hold check times it ranges from -11.7 to 58.8 ps on these paths.
+1,298 of the buffers sit on paths from input ports, whose minimum input
+delay is zero against the mean register arrival: 986 on ``wdb_in_data``,
+167 on ``smp_data``, 90 on ``pri_data``, 29 on ``scan_in``, 19 on
+``apb_pwdata`` and 7 on single-bit inputs. Such a path needs the hold time,
+the 8 ps of uncertainty and the flow's 15 ps of margin, less what its
+capturing register gains by arriving before the mean. The west stage arrives
+about 22 ps before the mean at SS and 18 ps at FF, less than the hold need of
+a pass-through bit, so ``wdb_in_data`` takes about four buffers a bit. 564
+sit between registers whose clocks pass through different gates, where the
+derates act on the parts of the two clock paths that are not shared, and 7
+between registers behind the same gate. The skew as the hold check times it
+ranges from -13.3 to 50.2 ps on these paths.
 
 Port drivers and loads
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -682,8 +681,11 @@ which is part of ``make signoff``. It reads the flow's extracted parasitics at
 both corners, which gave the same worst slacks as sign-off on run L to
 0.1 ps. On the worst setup path it moves cells to a faster threshold flavour,
 and on the worst hold path it moves the capturing register's clock branch to
-a faster flavour and fast data cells to a slower one, until both corners have
-3 ps to spare. A swap stands only when its endpoint gains and the other check
+a faster flavour and fast data cells to a slower one, until setup at SS has
+31 ps and hold at FF 3 ps to spare. The setup target keeps the 22.3 ps that
+release 1.0 signed off with, plus 8 ps, because the ECO read 22.3 ps on the
+west stage's gate enable where the sign-off read 15.7 ps (run W of
+2026-12-25-tree). A swap stands only when its endpoint gains and the other check
 stays at 3 ps or at its earlier figure. The flavours of a cell share one
 footprint and one pin layout, so the routing and its parasitics stand and
 only the GDS is streamed again. The routed database before the ECO is kept

@@ -339,3 +339,63 @@ without taps and fill.
      - 0 (router); 0 (deck, sampled windows)
      - 50,740 placed; 1,531 hold buffers
      - 7,500.9
+   * - 2026-12-25-tree (trial 11)
+     - 7ef78e8 with small groups cut over 48 um, on a new placement of 7ef78e8 (eight threads)
+     - global route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,405 hold buffers after the tree; clk spread 165.5 ps (global route)
+     - 
+   * - 2026-12-25-tree (trials 12 to 15)
+     - working copies toward 699ca39, same placement
+     - tree step (12 to 14), global route (15)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - trial 15: 2,793 + 127 hold buffers, clk spread 60.1 ps (global route)
+     - 
+   * - 2026-12-25-tree (trial 16)
+     - 699ca39, same placement
+     - global route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,795 + 74 hold buffers; clk spread 59.5 ps (global route)
+     - 
+   * - 2026-12-25-tree (trial 17)
+     - 699ca39 with ``ITD_LEAF_LATE_PS`` 0, four threads
+     - global route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,765 + 66 hold buffers; clk spread 62.5 ps (global route)
+     - 
+   * - 2026-12-25-tree (run W)
+     - trial 16 routed at eight threads; ECO and sign-off again at 89845e7
+     - route, timing ECO (13 swaps), views check pass, SIGNOFF PASS
+     - +30.2 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 
+     - 0 (router); 0 (deck, sampled windows)
+     - 51,292 placed; 1,869 hold buffers
+     - 7,573.2
+   * - 2026-12-25-release-1.1
+     - 89845e7, ``make signoff`` on a clean clone, eight threads, empty ``HOME``
+     - flow from synthesis, timing ECO (13 swaps), views check pass, SIGNOFF PASS (record 21 of 21), own scripts pass
+     - +30.2 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 
+     - 0 (router); 0 (deck, sampled windows)
+     - 51,292 placed; 1,869 hold buffers
+     - 7,573.2

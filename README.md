@@ -12,61 +12,59 @@ its ports and registers in the Chegutu-ITD interface, both in `doc/`.
 
 ![routed layout](doc/images/itd_routed.png)
 
-The picture is the routed database of run U of 2026-12-25-tree, which was
-built with this checkout's flow, without the power grid.
-`doc/images/itd_placed.png` is its placed database.
+The picture is the routed database of the release 1.1 run (2026-12-25-release-1.1),
+without the power grid. `doc/images/itd_placed.png` is its placed database.
 
 ## Status
 
-**Release 1.0 is commit 1c19483 and is signed off.** `make signoff` of that
-commit on a clean clone (the release run of 2026-12-25-release) printed
-SIGNOFF PASS with every project script passing, `signoff run --release`
-passed on the same database, and that checkout still builds it. The hand-off
-views and the integration notes (`doc/integration.rst`) describe release 1.0.
+**Release 1.1 is commit 89845e7 and is signed off.** `make signoff` of that
+commit on a clean clone with an empty `HOME` (the release run of
+2026-12-25-release-1.1) printed SIGNOFF PASS with every project script
+passing, and `signoff run --release` passed on the same database. Release
+1.1 changes the flow only: the RTL, the outline, the locked limits and the
+requirements' figures are those of release 1.0. Large clock gates are cloned
+into groups of at most 24 registers, every gate drives its registers as a
+leaf of one H-tree, the tree builder's delay buffers are removed, the leaves
+are balanced after the SRAM clock pins are hung, the scan chains are
+stitched again leaf by leaf before hold repair, and the timing ECO keeps 31
+ps of setup slack by its own timing (specification, Clock tree and Scan).
+The hand-off views and the integration notes (`doc/integration.rst`) describe
+release 1.1.
 
-Main carries the work toward release 1.1, a shallower and balanced clock
-tree with the scan chains stitched again after it, and is **not signed
-off**. Large clock gates are cloned into groups of at most 36 registers and
-every gate drives its registers as a leaf of one H-tree, the tree builder's
-delay buffers are removed, the fakeram clock pins hang 90 ps ahead of the
-register mean and the register file's 60 ps, the chains are stitched leaf by
-leaf before hold repair, and the timing ECO keeps 23 ps of setup slack
-(specification, Clock tree and Scan). Run T of 2026-12-25-tree built this
-flow with `make signoff` from a clean clone, and its views check and two
-scan ports without a buffer failed. Run U rebuilt it from run T's placement
-with the chains started after the input buffers, ended on the output buffers
-and ended on ungated flops, which is this checkout's flow. Its views check
-passed, and the sign-off printed SIGNOFF FAIL on clock-pin slew at TT alone
-(28 checks passed, the faults among them). Every figure below comes from run
-U, and the release 1.0 figure stands beside it.
+**Release 1.0 is commit 1c19483** (the release run of 2026-12-25-release),
+also signed off, and still builds with `make signoff` from its own checkout.
 
-| Target | Required | Run U | Release 1.0 |
+Every figure below comes from the release 1.1 run, and the release 1.0
+figure stands beside it. The trials and runs that led to 1.1 are recorded in
+2026-12-25-tree.
+
+| Target | Required | Release 1.1 | Release 1.0 |
 |---|---|---|---|
-| Setup at SS / TT / FF, func (sign-off) | >= 0, and >= +22.3 ps at SS | +32.8 / +176.8 / +254.1 ps | +22.3 / +189.1 / +264.2 ps |
-| Setup at SS / TT / FF, shift (sign-off) | >= 0 | +938.0 / +1,017.7 / +1,058.7 ps | +940.4 / +1,020.3 / +1,060.4 ps |
-| Hold at SS / TT / FF, both modes (sign-off) | >= 0 | +16.1 / +14.2 / +9.9 ps | +31.8 / +19.5 / +7.2 ps |
+| Setup at SS / TT / FF, func (sign-off) | >= 0, and >= +22.3 ps at SS | +30.2 / +169.9 / +247.2 ps | +22.3 / +189.1 / +264.2 ps |
+| Setup at SS / TT / FF, shift (sign-off) | >= 0 | +934.9 / +1,016.0 / +1,060.6 ps | +940.4 / +1,020.3 / +1,060.4 ps |
+| Hold at SS / TT / FF, both modes (sign-off) | >= 0 | +25.8 / +13.8 / +9.5 ps | +31.8 / +19.5 / +7.2 ps |
 | TNS, every mode and corner | 0 | 0 | 0 |
-| Clock-pin slew at TT (sign-off `clocks`) | <= 60 ps | **64.4 ps, 20 pins over** | 38.0 ps |
+| Clock-pin slew at TT (sign-off `clocks`) | <= 60 ps | 53.6 ps | 38.0 ps |
 | Port buffers (sign-off `electrical`) | every port buffered | met | met |
-| `clk` register insertion at SS, mean | <= 400 ps | 366.7 ps | 450.5 ps |
-| `clk` register insertion at SS, spread | <= 60 ps | **71.5 ps (333.9 to 405.4)** | 99.7 ps |
-| `clk` register insertion at FF | | 221.0 ps (198.1 to 251.8) | 263.7 ps (235.5 to 294.6) |
-| Buffer levels from the port | | 6 to 8 (mean 6.1) | 7 to 11 (mean 9.2) |
-| Hold buffers | <= 2,000 | 1,531 (111.6 um2) | 4,173 (304.2 um2) |
-| `u_sm_mem` clock pins ahead of the register mean, SS | 45 to 75 ps | 51.4 and 51.1 ps | 13.4 and 12.8 ps |
-| Skew at port registers, clk, SS | <= 58.8 ps | 32.8 ps | 44.0 ps |
-| Cell area | <= 7,837.5 um2 | 7,500.9 um2 | 7,837.5 um2 |
-| Power at the workload, SS (estimate) | <= 46.0 mW | 44.5 mW | 46.0 mW |
-| Static IR drop at SS | <= 2% per rail | VDD 1.16%, VSS 1.20% (from the M9 pins) | VDD 1.17%, VSS 1.31% |
-| Vt mix (SLVT <= 28%, RVT >= 35%) | both | SLVT 23.4%, RVT 64.9% of 50,602 cells | SLVT 22.1%, RVT 67.1% of 54,209 |
+| `clk` register insertion at SS, mean | <= 400 ps | 353.3 ps | 450.5 ps |
+| `clk` register insertion at SS, spread | <= 60 ps | 50.3 ps (327.5 to 377.8) | 99.7 ps |
+| `clk` register insertion at FF | | 212.4 ps (194.4 to 228.1) | 263.7 ps (235.5 to 294.6) |
+| Buffer levels from the port | | 5 to 8 (mean 6.1) | 7 to 11 (mean 9.2) |
+| Hold buffers | <= 2,000 | 1,869 (136.3 um2) | 4,173 (304.2 um2) |
+| `u_sm_mem` clock pins ahead of the register mean, SS | 45 to 75 ps | 54.1 and 53.7 ps | 13.4 and 12.8 ps |
+| Skew at port registers, clk, SS | <= 58.8 ps | 21.6 ps | 44.0 ps |
+| Cell area | <= 7,837.5 um2 | 7,573.2 um2 | 7,837.5 um2 |
+| Power at the workload, SS (estimate) | <= 46.0 mW | 44.9 mW (clock network 3.64) | 46.0 mW (4.62) |
+| Static IR drop at SS | <= 2% per rail | VDD 1.20%, VSS 1.20% (from the M9 pins) | VDD 1.17%, VSS 1.31% |
+| Vt mix (SLVT <= 28%, RVT >= 35%) | both | SLVT 23.1%, RVT 65.1% of 51,154 cells | SLVT 22.1%, RVT 67.1% of 54,209 |
 | Detailed routing, DRC (sampled), LVS (traced) | clean | 0, 0, 0 shorts and 0 opens | 0, 0, 0 shorts and 0 opens |
-| Placed instances | about 47,000 cells | 50,740 (47,433 synthesized) | 54,347 |
+| Placed instances | about 47,000 cells | 51,292 (47,433 synthesized) | 54,347 |
 | Die area (outline goal of the limits) | 28,354 to 28,357 um2 | 28,355 um2 | 28,355 um2 |
 | Load / pass cycles, four instances | <= 2,800 / <= 9,600, >= 1,400 Mb/s | 2,390 / 9,475, 1,468 Mb/s | the same |
 | Coverage, mutants | >= 90%; >= 26 of 30, >= 14 of 20 | 100% lines, 99.8% branches; 28 of 30, 18 of 20 | the same |
 | Four-state and scan shift simulations, floorplan check (own scripts) | pass | XCHECK PASS; SCAN PASS, 8 chains, 11,622 bits; targets met | pass |
-| Views check (own script) | pass | passes (run T failed it) | pass |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL (`clocks`)** | SIGNOFF PASS, and with `--release` |
+| Views check (own script) | pass | pass | pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | SIGNOFF PASS, and with `--release` |
 
 The SRAM figures rest on typical-only models, and power and IR drop are
 estimates for that reason. The records in `runs/` give each run's commits.
@@ -75,29 +73,27 @@ estimates for that reason. The records in `runs/` give each run's commits.
 
 Closed: specification, reference model and generated cases, RTL of every
 unit, the outline and its goal in the limits, macro models, floorplan,
-pins, power grid, constraints for `func` and `shift`, placement, routing,
-the timing ECO, GDS, the hand-off views with their read-back check, the
-integration notes of release 1.0, a fault for each own script of `make
+pins, power grid, constraints for `func` and `shift`, placement, the clock
+tree, routing, the timing ECO, GDS, the hand-off views with their read-back
+check, the integration notes, a fault for each own script of `make
 signoff`, coverage in CI, `signoff run --early` on the placed database, and
-release 1.0. The size row is gone from `signoff/pending`: the locked setting
-`cells` (94,000) is the size check's ceiling, and the specification's Size
-section gives it beside the estimate of about 47,000 placed cells.
+releases 1.0 and 1.1. `signoff/pending` is empty. The locked setting `cells`
+(94,000) is the size check's ceiling, and the specification's Size section
+gives it beside the estimate of about 47,000 placed cells.
 
-Open, each listed in `signoff/pending`:
+Open, outside the sign-off's checks:
 
-- Clock-pin slew at TT: 20 register clock pins behind leaf gates read up to
-  64.4 ps against 60 ps. Groups of fewer than 16 registers are not cut for
-  their span, and a few came out scattered (8 registers over 101 um of
-  half-perimeter under one gate), and the slew repair after the tree saw them
-  under its target on estimated wires.
-- The `clk` register spread at SS is 71.5 ps against 60 ps: the west
-  pass-through stage stands 32.8 ps ahead of the mean for the input hold of
-  `wdb_in_data`, and gated registers of the sample fetch 38.7 ps behind it.
-- Release 1.1 itself: `make signoff` of a release commit on a clean clone,
-  `--release`, and the integration notes and views of 1.1.
-- IR drop is measured from the M9 pins without a bump map, DRC covers about
-  210 of the 288 windows (release 1.0 database), and in shift mode the views
-  check compares the ungated registers only, as in release 1.0.
+- IR drop is measured from the M9 pins without a bump map.
+- DRC covers the sign-off's draw of 58 of the die's 288 windows in the
+  release 1.1 run; release 1.0's database was drawn 24 more times, about 210
+  windows in all, and release 1.1's was not.
+- In shift mode the views check compares the ungated registers only, since
+  OpenSTA passes no clock edge through a gate whose test enable is held; the
+  sign-off times the gated registers.
+- The timing ECO's own timing reads the flow's SPEF with both corners in one
+  session, and on the west stage's gate enable it read 6.6 ps more setup
+  slack than the sign-off (run W of 2026-12-25-tree); its target carries 8 ps
+  for that.
 
 Four mutants survive the sign-off's draw (1, 18, 91 and 106) and have no
 better test. Reading the RTL found none of them visible at the ports with
@@ -149,6 +145,7 @@ KLayout, Python 3 with NumPy, and pytest (installed by `.ci/run`).
 | `make signoff` | the flow from a clean build, the timing ECO, the views, the sign-off command and the project's own scripts (four-state and scan shift simulations, Vt mix, floorplan check) |
 | `signoff run signoff/itd.toml --only faults` | the faults check alone (about 12 minutes, most of it two scan shift simulations) |
 | `make clock-insertion` | clock insertion delay of the routed block from the clock ports to the register and SRAM clock pins, at SS and at FF (reports in `build/itd/reports`) |
+| `make clock-leaves` | `clk` register arrival at SS by leaf driver (clock gate or buffer), on the global routes of the tree's database by default (`ITD_LEAVES_DB`, `ITD_LEAVES_PAR`, `ITD_LEAVES_SPEF`), with the spread over the register clock pins |
 | `make hold-buffers` | hold buffers of the routed block by stage, endpoint class, clock skew at FF, port group and master |
 | `make integration-figures` | the pin, supply, scan-chain and sign-off figures that the integration notes quote, from a routed database and its sign-off report |
 | `signoff run signoff/itd.toml --only drc --seed N --out build/signoff/drc-N` | another draw of 58 DRC windows; `$PYTHON_EXE scripts/drc_windows.py build/signoff/itd build/signoff/drc-N ...` counts the distinct windows of several draws |
