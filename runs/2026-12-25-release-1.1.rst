@@ -41,7 +41,8 @@ The sign-off printed::
 
 ``signoff run signoff/itd.toml --release --out build/signoff/release`` then
 ran on the same database and checkout, with an empty ``HOME``:
-the line is added when the run ends.
+``SIGNOFF PASS itd: 30 passed; not applicable: frozen, antenna, rebuilt,
+levels``, with the release flag set in its report (``"release": true``).
 
 Before and after
 ----------------
