@@ -190,7 +190,7 @@ A second reading of the plan against the requirements found two more cases.
    * - R2
      - Nothing tied prior beats to a pass, so priors sent while the PASS command was crossing were either lost (the pass then waits forever for row 0) or counted for the next codeword.
      - serious
-     - ``pri_ready`` rises only in the cycle after the core accepts a PASS with priors, the written-row count is cleared at that acceptance, and exactly ``8N`` beats are taken.
+     - ``pri_ready`` rises only in the second cycle after the core accepts a PASS with priors, the written-row count is cleared at that acceptance, and exactly ``8N`` beats are taken.
      - every bench run fails a prior beat taken outside a pass with priors, unit bench of the prior buffer
      - passed on the RTL
 

@@ -343,7 +343,7 @@ stages of those synchronizers, and sign-off bounds each port to them at
 ==================  =========================================================================
 Reset               Effect
 ==================  =========================================================================
-``rst_n`` alone     The core stops a running LOAD or pass, empties its skid buffers, FIFOs and extrinsic stream, and sets the loaded length to zero. The registers keep their values, and a command in flight or running completes with STATUS.RESULT 2 and IRQ_STATUS.ABORTED.
+``rst_n`` alone     The core stops a running LOAD or pass, empties its skid buffers, FIFOs and extrinsic stream, and sets the loaded length to zero. The registers keep their values. Which commands are reported as aborted is given in the Chegutu-ITD interface, Resets.
 ``presetn`` alone   Every ``pclk`` register returns to its reset value and both halves of the command crossing clear. A command not yet accepted by the core is dropped. A LOAD or pass already accepted runs to its end without a result, and commands are rejected until STATUS.CORE_BUSY falls.
 both                Everything but the pass-through bus is reset.
 ==================  =========================================================================

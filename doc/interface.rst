@@ -70,11 +70,12 @@ extrinsic  ``E_(2m)`` in bits 5:0 and ``E_(2m+1)`` in bits 11:6
 
 ``smp_ready`` is high only while a LOAD is running and fewer than LOAD_BEATS
 beats have been taken. ``pri_ready`` is high only during a pass with priors,
-from the cycle after the core accepts the PASS command, until ``8N`` beats
-have been taken. Beats offered at other times are not taken and stay at the
+from the second cycle after the core accepts the PASS command, until
+``8N`` beats have been taken. Beats offered at other times are not taken and stay at the
 port. A pass without priors never raises ``pri_ready``. ``ext_valid`` rises
 once the first extrinsic beat of a pass is ready, and the pass sends exactly
-``32N`` beats. ``ext_data`` holds its value while ``ext_valid`` is high and
+``32N`` beats. ``ext_valid`` stays high until its beat is taken or the core
+enters reset, and ``ext_data`` holds its value while ``ext_valid`` is high and
 ``ext_ready`` is low.
 
 Pass-through bus
@@ -133,7 +134,8 @@ and stops at 0xFFFF. FREQ_LAST and PASS_CYCLES change only when a pass
 completes and its result is reported, so a LOAD, an aborted pass, or a pass
 whose result ``presetn`` suppressed leaves them unchanged. STATUS.CORE_BUSY and STATUS.CORE_RESET are the core's busy and
 in-reset levels as synchronized into ``pclk``. STATUS.RESULT is 0 after
-``presetn``, 1 when the last command completed and 2 when it was aborted.
+``presetn``, 1 when the last command completed and 2 when it was aborted,
+and keeps its value while the next command runs.
 ``apb_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, one
 ``pclk`` cycle after the register changes.
 
@@ -147,7 +149,9 @@ accepts its PASS, and a later write cannot change the running pass.
 Commands
 --------
 
-A write to CMD with ``apb_pstrb[0]`` high issues a command. It is rejected
+A write to CMD with ``apb_pstrb[0]`` high issues a command. A write to CMD
+with ``apb_pstrb[0]`` low issues nothing and gets no ``apb_pslverr``. Bits
+31:2 of CMD are ignored. A command is rejected
 with ``apb_pslverr`` when STATUS.BUSY, STATUS.CORE_BUSY or STATUS.CORE_RESET
 is set, when the code is 0, when LOAD_BEATS is 0 or more than 2,560 for a
 LOAD, or when CW_WINDOWS is 0 or more than 144 for a PASS. A rejected command
@@ -169,9 +173,10 @@ PASS 3    as PASS, with priors from the prior stream
 ========  ==================================================================
 
 On completion STATUS.RESULT becomes 1, STATUS.BUSY clears and
-IRQ_STATUS.DONE is set. The time from the accepted write to the core
-accepting the command is about 3 ``pclk`` cycles, and the result takes about
-as long to return.
+IRQ_STATUS.DONE is set. The core accepts a command 2 to 3 ``pclk`` cycles
+after the setup phase of its CMD write, and STATUS and IRQ_STATUS show its
+result within 4 ``pclk`` cycles after the last sample beat of a LOAD or the
+last extrinsic beat of a pass.
 
 Resets
 ------
@@ -191,10 +196,12 @@ Counting the first rising edge of ``clk`` at which ``rst_n`` is sampled low as
 edge 1, the readies fall at edge 3 and the core enters reset at edge 4. On
 release the core runs from the fourth edge at which ``rst_n`` is high, and
 the readies rise no earlier than that edge. While the reset
-is seen in ``pclk``, STATUS.CORE_RESET is set and commands are rejected. A
-command in flight or running when ``rst_n`` arrives completes with
-STATUS.RESULT 2 and sets IRQ_STATUS.ABORTED. The registers keep their
-values.
+is seen in ``pclk``, STATUS.CORE_RESET is set and commands are rejected.
+Every command still busy when STATUS.CORE_RESET is set, at most 3 ``pclk``
+cycles after ``rst_n`` falls, completes with STATUS.RESULT 2 and sets
+IRQ_STATUS.ABORTED. One whose result arrived before then completes normally,
+and one whose report ``presetn`` dropped is not reported. The registers keep
+their values.
 
 STATUS.CORE_RESET stays set for up to 3 ``pclk`` cycles after ``rst_n``
 rises, while the release crosses into ``pclk``.
@@ -225,6 +232,6 @@ sample beat and the last beat of a LOAD                 beats past LOAD_BEATS ar
 rst_n during a crossing of a command                    the command is dropped and reported as aborted
 presetn during a crossing of a command                  the command is dropped and not reported
 first access after either reset                         served normally, but a command is rejected while STATUS.CORE_RESET is still set
-command written in the last pclk cycle of presetn       kept, because the pclk logic leaves reset one cycle before the last synchronizer stage
+first transfer after presetn                            served when its setup phase is sampled at the first pclk edge at which presetn is high. No transfer may start while presetn is low.
 W1C of an IRQ_STATUS bit in the cycle its event occurs  the bit stays set
 ======================================================  ===========================================

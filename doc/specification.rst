@@ -46,7 +46,7 @@ timing error ``e``         16       signed
 frequency ``f``            16       signed, 2^-16 sample per bit
 frequency accumulator      31       signed, 2^-31 sample per bit
 ``F``
-phase                      15.16    unsigned, sample index and fraction
+phase                      15.16    sample index and fraction, index -1 at step -1 for a PHASE_INIT pointer of 0
 branch metric              5        unsigned, 0 to 31
 state metric               8        unsigned, modulo 256
 a-posteriori LLR           10       signed, branch-metric units
@@ -85,8 +85,9 @@ Phase
 The phase at step ``n`` is ``theta_n = P_n + mu_n / 65536`` with integer
 pointer ``P_n`` (15 bits) and fraction ``mu_n`` (16 bits). A pass starts at
 step -1, one sample before PHASE_INIT: ``P_(-1)`` is PHASE_INIT's integer
-field less one, ``mu_(-1)`` its fraction field, ``f_(-1) = 0`` and the
-frequency accumulator ``F_(-1)`` is FREQ_INIT times ``2^15``. For
+field less one, so -1 for a pointer of 0, ``mu_(-1)`` its fraction field,
+``f_(-1) = 0`` and the frequency accumulator ``F_(-1)`` is FREQ_INIT times
+``2^15``. For
 ``n >= -1``::
 
     e_in   = e_(n-11)            (zero when n - 11 < 1)
@@ -148,8 +149,8 @@ so taps 0 and 1 are pre-cursor taps for every ``T``::
     z_k = sat_8(rhu(sum over j = 0 .. T-1 of (gA[j] yA_(k+2-j) + gB[j] yB_(k+2-j)), 6))
 
 with ``y_n = 0`` for ``n < -1``. At the design's four taps every sample that
-``z_0`` uses is interpolated. At five taps and more, the taps of ``z_0`` and
-``z_1`` that reach before step -1 read zero.
+``z_0`` uses is interpolated. At ``T`` taps of five or more, the taps of
+``z_0`` to ``z_(T-5)`` that reach before step -1 read zero.
 
 Timing error detector
 ~~~~~~~~~~~~~~~~~~~~~
@@ -339,8 +340,12 @@ A pass of ``N`` windows takes ``64N`` steps to bring in its windows, three
 slots of detector latency (192 cycles), half a slot to send the last window
 (32 cycles) and the pipeline fill of the front end and the detector. The
 front end's look-ahead step overlaps the detector latency and adds no cycle,
-and step -1 adds one. For ``N = 144`` this is about 9,475 cycles against the
-budget of 9,600. A
+and step -1 adds one. The fill depends on PHASE_INIT's pointer ``P_0``, at
+one cycle for each 40-sample row before the row of the first sample read,
+``x[P_0 - 2]``. Without stalls, with or without priors written ahead,
+PASS_CYCLES is ``64N + 248 + floor((P_0 - 2) / 40)`` for every ``P_0`` from 0
+to 255. That is ``64N + 247`` at ``P_0`` of 0 and 1 and ``64N + 254`` at 255,
+so 9,463 to 9,470 cycles for ``N = 144`` against the budget of 9,600. A
 load of ``B`` beats takes ``B`` cycles plus the row write and the handshake, so a
 codeword of 9,216 bits with 1% frequency margin (2,330 beats) loads in about
 2,340 cycles against the budget of 2,800. Four instances at one load and two

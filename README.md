@@ -4,7 +4,8 @@ Chegutu-ITD is the iterative timing-recovery detector of a two-reader (TDMR)
 hard-disk read channel. It buffers both readers' 6-bit samples for one LDPC
 codeword of 9,216 bits and runs detection passes with the decoder beside it:
 a 4-tap, 32-phase interpolator under a second-order timing loop, a 2-D
-equalizer to the target 1 + 2D + 2D^2 + D^3, and a sliding-window max-log
+equalizer of four taps per reader (six planned) to the target
+1 + 2D + 2D^2 + D^3, and a sliding-window max-log
 forward-backward detector over an 8-state trellis that streams extrinsic
 LLRs back to the decoder. It is one flat ASAP7 hard macro at 850 MHz with
 five SRAM macros. The design is given in the Chegutu-ITD specification and
